@@ -41,7 +41,10 @@ endef
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(eval $(call stamp,synth,design.json $(VERILOG_FILES) $(COMMON)))
+# design.json also lists the benches, so the stamp takes its source list
+# (through VERILOG_FILES) and not the whole file: a new bench run must not
+# start the layout again.
+$(eval $(call stamp,synth,$(VERILOG_FILES) $(COMMON)))
 
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \

@@ -37,7 +37,7 @@ module cfp_mbist_group #(
   logic                    ren_q;
   logic [ADDRESS_BITS-1:0] address_q;
   logic                    pattern_q;
-  logic                    read_clk;
+  logic [MACROS-1:0]       read_clk;
 
   // --------------------------------------------------------------------------
   // Bundle stage
@@ -75,18 +75,23 @@ module cfp_mbist_group #(
   // --------------------------------------------------------------------------
 
   // The macro outputs change on every functional read, so the capture flops
-  // are clocked only while BIST_EN is high.
-  cfp_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (enable_q),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
+  // are clocked only while BIST_EN is high. Each macro has a clock gate of its
+  // own, placed at its pins, so that the gated tree covers one macro's
+  // capture flops and not the whole group (the clock-tree run with one gate
+  // for the six frame-store macros built eight levels below it).
   // Taken straight from DOUT, because the 1024x64 access leaves little of the
   // cycle. Placement puts these flops at the macro pins.
-  always_ff @(posedge read_clk) begin
-    march_read_data <= bist_dout;
+  for (genvar m = 0; m < MACROS; m++) begin : g_read
+    cfp_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (enable_q),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk[m])
+    );
+
+    always_ff @(posedge read_clk[m]) begin
+      march_read_data[m] <= bist_dout[m];
+    end
   end
 
 endmodule
