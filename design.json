@@ -73,7 +73,8 @@
       "+test=errors",
       "+test=resets +verilator+rand+reset+2",
       "+test=spi",
-      "+test=bist"
+      "+test=bist",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -19,78 +19,136 @@ compares every transmitted pixel with the expected stream. It was written
 from the specification and the model, not from the RTL. Several units also
 have unit testbenches under ``tb/unit/``.
 
+Test mode is simulated without scan chains, which are inserted in layout. Its
+run checks what test mode does at the pins with ``scan_en`` low: every domain
+runs on ``core_clk``, which leaves on ``tx_clk``, and ``rst_n`` acts without
+the reset synchronizers. The scan shift itself is checked on the netlist by
+``tb/scan_shift_tb.sv``.
+
 2 Testbench runs
 ================
 
 The runs below make up the sign-off bench. Each passes when its last line is
 BENCH PASS.
 
-============  ====================================================================  ==============
-Run           Content                                                               Review finding
-============  ====================================================================  ==============
-workload      four 256 x 48 frames at link rate, persistence on, random velocity    R5
-              and power; a full color-map reload during the third frame; prints
-              ``FIGURE throughput_msps`` over one gapless box
-mmode         48 back-to-back frames of 8 samples, peak hold and age                 R1
-geometry      geometry written while frames stream, W = 255, H = 48, gaps inside     R1, R6
-              and between lines
-flush         frame frozen and flushed, gaps of 1,010 and 1,023 link cycles,          R1, S1 to S3
-              frame arriving during a flush
-errors        short, long and aborted lines and frames, an odd W x H and W < 8        R4, R6, S4
-              rejected, and a sweep of a probe frame failing at each sample index
-resets        ``rst_n``, soft reset and ``spi_cs_n`` alone and together at their     R2
-              minimum lengths, in mid-traffic, swept over SPI and FIFO transfers,
-              from a random start state, with an access right after each reset
-spi           every register, W1C against a new event, undefined addresses, cut      R2, R9
-              transfers, status read right after it changes
-bist          start refused outside soft reset and in mid-traffic, pass bits,        R3
-              interrupt, first frame after BIST without blend
-============  ====================================================================  ==============
+=========  =====================================================================  ============
+Run        Content                                                                Finding
+=========  =====================================================================  ============
+workload   four 256 x 48 frames at link rate, persistence on, random velocity     R5
+           and power; a full color-map reload during the third frame; prints
+           ``FIGURE throughput_msps`` over one gapless box
+mmode      48 back-to-back frames of 8 samples, peak hold and age                 R1
+geometry   geometry written while frames stream, W = 255, H = 48, gaps inside     R1, R6
+           and between lines
+flush      frame frozen and flushed, gaps of 1,010 and 1,023 link cycles,         R1, S1 to S3
+           frame arriving during a flush
+errors     short, long and aborted lines and frames, an odd W x H and W < 8       R4, R6, S4
+           rejected, and a sweep of a probe frame failing at each sample index
+resets     ``rst_n``, soft reset and ``spi_cs_n`` alone and together at their     R2
+           minimum lengths, in mid-traffic, swept over SPI and FIFO transfers,
+           from a random start state, with an access right after each reset
+spi        every register, W1C against a new event, undefined addresses, cut      R2, R9
+           transfers, status read right after it changes, and a change at
+           edge 11 of a read, which only the next read may return
+bist       start refused outside soft reset and in mid-traffic, pass bits,        R3
+           interrupt, first frame after BIST without blend, and ``rst_n`` in
+           the second March element, after which color pixels show the map
+           that the march left (all ones) without a reload
+test_mode  ``test_mode`` high, ``scan_en`` low and ``rx_clk`` stopped:            none
+           ``tx_clk`` follows ``core_clk``, SPI transfers and link samples on
+           ``core_clk``, probe frames, and ``rst_n`` with an access right
+           after it; ``tx_rgb[3:0]`` carry scan outputs and are not compared
+=========  =====================================================================  ============
 
-The assertions in the macro wrappers (MEN and BIST_MEN quiet round each
-BIST_EN edge, no read and write in one cycle of a frame-store macro) are
-checked in every run.
+The findings are those of the design review (Dibber-CFP design review). The
+assertions in the macro wrappers (MEN and BIST_MEN quiet round each BIST_EN
+edge, no read and write in one cycle of a frame-store macro) are checked in
+every run.
 
 3 Results
 =========
 
 The figures below come from ``signoff run signoff/cfp_chip.toml --only
-design,bench``, ``--only coverage`` and ``--only mutants`` at 3 taps, on the
-commits named in the README.
+design,bench``, ``--only coverage`` and ``--only mutants`` at 3 taps.
 
 ===============================  =========================  ===================
 Item                             Result                     Bar
 ===============================  =========================  ===================
-Bench runs                       8 of 8 pass                all
+Bench runs                       9 of 9 pass                all
+Bench time, all runs             27.4 to 38.5 s             40 s
 Throughput (workload)            100.00 MS/s                at least 100.00
-Line coverage                    99.4% (926 of 932)         90%
-Branch coverage                  98.2% (320 of 326)         90%
-Mutants, all modules             27 of 30 caught            26
+Line coverage                    99.4% (927 of 933)         90%
+Branch coverage                  98.8% (322 of 326)         90%
+Mutants, all modules             28 of 30 caught            26
 Mutants, control logic           16 of 20 caught            14
 Four-state reset run (Icarus)    pass                       no unknown output
 ===============================  =========================  ===================
 
-4 Known gaps
-============
+The bench time follows the load of the machine. The range is that of three
+sign-off runs of the same bench, which simulates 4.85 ms in all. The
+full color-map load at the start of each of the five cases takes about
+0.3 ms of that, so these loads alone use about a third of the budget.
 
-The points below are open. Each is written down so that a later test can
-close it.
+4 Open points
+=============
+
+4.1 Surviving mutants
+---------------------
+
+The mutants below survive. No stimulus at the pins that the interface
+document allows can show them, for the reasons given.
+
+==========================  ==============================  ==================================================
+Place                       Change                          Reason
+==========================  ==============================  ==================================================
+power average, clamp of     clamp condition stuck at 0      The mean with two fraction bits is at most 16,380
+the mean                                                    at 3 taps (every tap at 4,095). The rounding of
+                                                            R[N] lifts it to 16,381 at most, at N = 23, so no
+                                                            input reaches the clamp at 16,383.
+frame-store macro 4,        clock inverted                  Every macro input is launched on the rising edge
+``A_CLK``                                                   of ``core_clk`` and the read register samples a
+                                                            step later, so the macro sees the same inputs on
+                                                            the falling edge. Only ``rst_n`` between the two
+                                                            edges moves a write, and the frame after a reset
+                                                            has no history. It shows only as a half-cycle
+                                                            path in timing.
+color-map BIST stage        write enable also high on       The macro writes the expected pattern on a read
+                            reads (``~read_op`` stuck       and returns it. A fault-free macro already holds
+                            at 1)                           that pattern at every read, so contents and
+                                                            results are unchanged. Only a faulty macro shows
+                                                            it, and the testbench cannot make one.
+line-buffer BIST stage      read enable stuck at 1          Port B also reads in the write cycles. Those reads
+                                                            are never compared, the next read replaces them
+                                                            before its compare, and the last element reads
+                                                            only, so the outputs after BIST are the same.
+kernel sums, kill hold      hold also updated on steps      Pixels i of a malformed frame with i + W + 2 at or
+                            that form no pixel              above the offending index are formed while the
+                                                            kill is up, so the hold is set for that frame
+                                                            before the first step on which the change acts.
+                                                            After the flush, the first step whose centre lies
+                                                            in another frame forms a pixel, so both clear the
+                                                            hold on the same step.
+register bank,              loaded in each cycle without    The held SPI write then takes effect within 1
+TISSUE_THRESHOLD            a request while the held        core cycle of edge 23 instead of 2 to 3, with the
+                            address is 0x08                 same value. Both lie within the 8 core cycles and
+                                                            the free choice of frame that the interface
+                                                            document allows (Dibber-CFP interface, sections
+                                                            5.2 and 7.2).
+==========================  ==============================  ==================================================
+
+4.2 Other gaps
+--------------
 
 - A BIST failure cannot be shown at chip level, because the testbench cannot
   reach a macro to inject a fault. The unit testbench of the BIST controller
   forces faults and sees each fail bit (``tb/unit/cfp_mbist_tb.sv``).
-- Surviving mutants: the power-average clamp (no input of the specified
-  range reaches it), the test-mode input of the link clock mux (no run uses
-  test mode), an inverted frame-store macro clock (invisible in a zero-delay
-  simulation), a BIST write enable of the color-map group and a read enable of
-  the line-buffer group held high (the written data equals the data read, so
-  the macro model gives the same result), the sticky
-  kill condition in the kernel sums (no case forms a malformed frame's pixel
-  in the cycle that condition decides), and a register write applied one
-  cycle late.
 - The exact cycle in which a W1C clear meets a new event cannot be seen at
   the pins. The sweep checks only that the bit never falls back to 0.
-- The uncovered lines are the BIST mismatch branches (no fault at chip level),
-  the age saturation at 63 and the test-mode arm of the reset synchronizer.
+- The uncovered lines are the BIST mismatch branches (no fault at chip level)
+  and the power-average clamp of section 4.1.
+- A second draw (``--seed 2``) catches 25 of 30 and 19 of 20. Two of its
+  survivors are carry bits of the split CORDIC adders (stages 3 and 4). They
+  move x or y by one unit, which changes the angle only when a later rotation
+  decision is that close, and the random cases do not reach such a vector.
 - Gate-level runs of the bench on the synthesized and final netlists have not
   been made in this state of the design.

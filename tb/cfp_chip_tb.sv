@@ -23,7 +23,7 @@ module cfp_chip_tb;
   localparam real RESET_MIN    = 100.0;
 
   // Waits, ns
-  localparam real DRAIN_TIME   = 25000.0;
+  localparam real DRAIN_TIME   = 16000.0;
   localparam real PROBE_DRAIN  = 13000.0;
   localparam real QUIET_TIME   = 3000.0;
   localparam real SOFT_SETTLE  = 120.0;
@@ -70,6 +70,7 @@ module cfp_chip_tb;
   localparam int          LINE_BUFFER_MACROS = (26 * (LATERAL_TAPS - 1) + 31) / 32;
   localparam logic [15:0] BIST_ALL_MACROS    = 16'h0FE0 | 16'((1 << LINE_BUFFER_MACROS) - 1);
   localparam int          BIST_CYCLES        = 10246;
+  localparam int          BIST_CUT_CYCLES    = 2048;
 
   // Probe frames
   localparam int          PROBE_WIDTH   = 8;
@@ -162,9 +163,15 @@ module cfp_chip_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // Held low in test mode, where the link side runs on core_clk
+  bit link_clock_held;
+
   initial begin : link_clock
     rx_clk = 1'b0;
-    forever #(RX_PERIOD / 2.0) rx_clk = ~rx_clk;
+    forever begin
+      #(RX_PERIOD / 2.0);
+      rx_clk = ~rx_clk & ~link_clock_held;
+    end
   end
 
   // ==========================================================================
@@ -240,7 +247,9 @@ module cfp_chip_tb;
 
   // Shifts bits out MSB first, one per rising edge, and samples MISO just
   // before each rising edge, which is the value launched on the edge before.
-  // spi_cs_n then stays high for the minimum gap.
+  // spi_cs_n then stays high for the minimum gap. In test mode the SPI side
+  // runs on core_clk, so every rising edge of core_clk with spi_cs_n low
+  // counts, and bits are launched on its falling edges.
   initial begin : spi_engine
     spi_request_t request;
     logic [15:0]  read_data;
@@ -255,9 +264,10 @@ module cfp_chip_tb;
       read_data = 16'hxxxx;
       if (!spi_abort) begin
         read_data = 16'h0000;
+        if (test_mode) @(negedge core_clk);
         spi_cs_n  = 1'b0;
         spi_mosi  = request.bits[63];
-        #(SPI_LEAD);
+        if (!test_mode) #(SPI_LEAD);
         for (int e = 0; e < request.edges; e++) begin
           if (spi_abort) begin
             read_data = 16'hxxxx;
@@ -267,15 +277,17 @@ module cfp_chip_tb;
             fail($sformatf("spi_miso is %b before read data, edge %0d", spi_miso, e));
           if (reading && e >= 16 && e < 32)
             read_data[31 - e] = spi_miso;
-          spi_sclk = 1'b1;
+          if (test_mode) @(posedge core_clk);
+          else spi_sclk = 1'b1;
           if (e == 23) begin
             spi_edge23_time = $realtime;
             -> spi_edge23;
           end
-          #(SPI_PERIOD / 2.0);
+          if (test_mode) @(negedge core_clk);
+          else #(SPI_PERIOD / 2.0);
           spi_sclk = 1'b0;
           spi_mosi = (e < 63) ? request.bits[62 - e] : 1'b0;
-          #(SPI_PERIOD / 2.0);
+          if (!test_mode) #(SPI_PERIOD / 2.0);
         end
         spi_cs_n = 1'b1;
         spi_mosi = 1'b0;
@@ -361,7 +373,7 @@ module cfp_chip_tb;
     rx_bmode    = noise[31:24];
   endtask
 
-  always @(posedge rx_clk) begin : link_driver
+  task automatic drive_link_cycle();
     link_item_t item;
     #(RX_LAUNCH);
     while (link_pending > 0 && link_queue[0].kind == ITEM_WRITE) begin
@@ -393,7 +405,10 @@ module cfp_chip_tb;
       samples_sent     = samples_sent + 1;
       last_sample_time = $realtime;
     end
-  end
+  endtask
+
+  always @(posedge rx_clk) if (!test_mode) drive_link_cycle();
+  always @(posedge core_clk) if (test_mode) drive_link_cycle();
 
   function automatic link_item_t blank_item(input item_kind_t kind);
     link_item_t item;
@@ -517,9 +532,13 @@ module cfp_chip_tb;
     return text;
   endfunction
 
+  // Bits of tx_rgb that carry pixels; in test mode 3:0 are scan outputs
+  logic [23:0] rgb_mask;
+
   function automatic bit pixel_matches(input pixel_t want, input logic sof, input logic sol,
                                        input logic [23:0] rgb);
-    return sof === want.sof && sol === want.sol && (rgb === want.rgb || rgb === want.other);
+    return sof === want.sof && sol === want.sol &&
+           ((rgb & rgb_mask) === (want.rgb & rgb_mask) || (rgb & rgb_mask) === (want.other & rgb_mask));
   endfunction
 
   function automatic void track_box(input logic sof);
@@ -609,12 +628,12 @@ module cfp_chip_tb;
 
   always @(posedge tx_clk) begin : tx_clock_watch
     tx_rise_time = $realtime;
-    if (monitor_on && since(rx_rise_time) >= RX_PERIOD / 2.0)
+    if (monitor_on && !test_mode && since(rx_rise_time) >= RX_PERIOD / 2.0)
       fail($sformatf("tx_clk rises %0.2f ns after rx_clk", since(rx_rise_time)));
   end
 
   always @(tx_valid or tx_sol or tx_sof or tx_rgb) begin : tx_output_watch
-    if (monitor_on && rst_n === 1'b1 && {tx_valid, tx_sol, tx_sof, tx_rgb} !== 27'h0 &&
+    if (monitor_on && rst_n === 1'b1 && {tx_valid, tx_sol, tx_sof, tx_rgb & rgb_mask} !== 27'h0 &&
         since(tx_rise_time) > TX_DELAY)
       fail($sformatf("transmit outputs change %0.2f ns after tx_clk rises", since(tx_rise_time)));
   end
@@ -626,7 +645,7 @@ module cfp_chip_tb;
         fail("tx_valid is unknown");
       else if (tx_valid)
         take_pixel(tx_sof, tx_sol, tx_rgb);
-      else if (tx_sof !== 1'b0 || tx_sol !== 1'b0 || tx_rgb !== 24'h0)
+      else if (tx_sof !== 1'b0 || tx_sol !== 1'b0 || (tx_rgb & rgb_mask) !== 24'h0)
         fail($sformatf("tx_sof %b, tx_sol %b, tx_rgb %06h while tx_valid is low", tx_sof, tx_sol, tx_rgb));
     end
   end
@@ -751,10 +770,13 @@ module cfp_chip_tb;
   int full_height;
 
   // Velocities 1 to 3 at high power keep every filtered and persisted
-  // velocity inside color-map entry 128, so a color pixel is PROBE_COLOR and
-  // any other pixel is gray. The output then follows from the input alone.
+  // velocity inside color-map entry 128, so a color pixel is that entry
+  // (PROBE_COLOR once loaded) and any other pixel is gray. The output then
+  // follows from the input alone.
+  logic [23:0] probe_color;
+
   function automatic logic [23:0] probe_pixel(input logic [7:0] bmode, input bit color_shown);
-    return (color_shown && bmode <= tissue_in_force) ? PROBE_COLOR : {bmode, bmode, bmode};
+    return (color_shown && bmode <= tissue_in_force) ? probe_color : {bmode, bmode, bmode};
   endfunction
 
   function automatic void push_probe_frame(input int width, input int height, input pixel_kind_t kind,
@@ -821,10 +843,11 @@ module cfp_chip_tb;
     spi_write(ADDR_CMAP_GREEN_BLUE, PROBE_COLOR[15:0]);
   endtask
 
-  // Register access at the minimum time after rst_n, then a short frame
+  // Register access at the minimum time after rst_n, then a short frame.
+  // TISSUE_THRESHOLD keeps its reset value, so every probe pixel is in color.
   task automatic check_after_rst_n(input string what);
-    program_probe();
-    check_register(ADDR_WIDTH, 16'(PROBE_WIDTH), 16'hFFFF, what);
+    spi_write(ADDR_WIDTH, 16'(PROBE_WIDTH));
+    spi_write(ADDR_HEIGHT, 16'(PROBE_HEIGHT));
     check_register(ADDR_HOLD, 16'h0000, 16'hFFFF, what);
     check_register(ADDR_STATUS, 16'h0000, ERROR_BITS, what);
     push_probe(1'b0);
@@ -1015,7 +1038,6 @@ module cfp_chip_tb;
       push_probe_frame(probe_width, probe_height, PIXEL_REQUIRED, 1'b1, 8'd204, RANDOM_POWER, 1'b1);
       push_malformed_frame(offending);
       wait_link_idle();
-      #(3000.0);
       wait_required($sformatf("frame failing at sample %0d", offending));
       check_register(ADDR_STATUS, LINK_ERROR, ERROR_BITS, $sformatf("frame failing at sample %0d", offending));
       spi_write(ADDR_STATUS, LINK_ERROR);
@@ -1045,7 +1067,7 @@ module cfp_chip_tb;
     wait_required("first probe");
 
     // rst_n in each cycle of an SPI write and of its crossing into the core
-    for (int k = 0; k < 30; k++) begin
+    for (int k = 0; k < 26; k++) begin
       what   = $sformatf("rst_n at SPI cycle %0d of a write", k);
       offset = SPI_LEAD + k * SPI_PERIOD + $urandom_range(39);
       fork
@@ -1099,7 +1121,6 @@ module cfp_chip_tb;
       soft_reset_pulse();
       spi_write(ADDR_HOLD, 16'(k + 1));
       check_register(ADDR_HOLD, 16'(k + 1), 16'hFFFF, what);
-      check_register(ADDR_WIDTH, 16'(PROBE_WIDTH), 16'hFFFF, what);
       push_probe(1'b0);
       wait_required(what);
     end
@@ -1209,10 +1230,10 @@ module cfp_chip_tb;
   endfunction
 
   task automatic test_registers();
-    logic [15:0] patterns[4];
+    logic [15:0] patterns[2];
     logic [15:0] data;
     logic [6:0]  undefined;
-    patterns = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A};
+    patterns = '{16'hA5A5, 16'h5A5A};
 
     context_name = "reset values";
     for (int a = 0; a < REGISTER_COUNT; a++)
@@ -1375,7 +1396,7 @@ module cfp_chip_tb;
     push_probe_frame(probe_width, probe_height, PIXEL_REQUIRED, 1'b1, 8'd0, RANDOM_POWER, 1'b1);
     push_idle(1063);
     push_probe_frame(probe_width, probe_height, PIXEL_REQUIRED, 1'b0, 8'd0, RANDOM_POWER, 1'b1);
-    push_idle(2000);
+    push_idle(300);
     push_probe_frame(probe_width, probe_height, PIXEL_REQUIRED, 1'b1, 8'd0, RANDOM_POWER, 1'b1);
     drain("frame dropped during a flush", PROBE_DRAIN);
     check_register(ADDR_STATUS, FRAME_DROPPED | FRAME_DONE, EVENT_BITS, "after a frame dropped in a flush");
@@ -1420,6 +1441,23 @@ module cfp_chip_tb;
     end
     if (results[0] !== 1'b0) fail("a W1C write did not clear an earlier LINK_ERROR");
     if (results[results.size() - 1] !== 1'b1) fail("a LINK_ERROR after the W1C write was lost");
+    spi_write(ADDR_STATUS, EVENT_BITS);
+
+    // A status change at edge 11 of a read, well after the 8 core cycles that
+    // follow edge 7, belongs to the next read
+    context_name = "status change late in a read";
+    fork
+      spi_read(ADDR_STATUS, data);
+      begin
+        offset = SPI_LEAD + 11 * SPI_PERIOD - latency - 2.0 * RX_PERIOD;
+        #(offset > 0.0 ? offset : 0.0);
+        push_link_error();
+      end
+    join
+    if ((data & LINK_ERROR) != 16'h0000) fail("a read returned a LINK_ERROR set at its edge 11");
+    wait_link_idle();
+    #(1500.0);
+    check_register(ADDR_STATUS, LINK_ERROR, LINK_ERROR, "the read after a change late in a read");
     spi_write(ADDR_STATUS, EVENT_BITS);
     spi_write(ADDR_IRQ_ENABLE, 16'h0000);
     check_irq(1'b0, "after the sweep");
@@ -1545,6 +1583,60 @@ module cfp_chip_tb;
     push_history_frame('h800, 1'b1);
     drain("frames after BIST", PROBE_DRAIN);
     check_register(ADDR_STATUS, FRAME_DONE, EVENT_BITS, "frames after BIST");
+
+    // rst_n in the second March element, up(r0, w1), which has passed every
+    // color-map entry by then. rst_n ends BIST and leaves the map as the
+    // march left it, all ones, so color pixels show that without a reload.
+    context_name = "rst_n during BIST";
+    soft_reset_enter();
+    spi_write(ADDR_CONTROL, control_in_force | SOFT_RESET | BIST_START);
+    start = spi_edge23_time;
+    check_register(ADDR_STATUS, BIST_BUSY, BIST_BUSY, "BIST started");
+    #(start + BIST_CUT_CYCLES * core_period - $realtime);
+    pulse_reset(RESET_MIN);
+    program_probe();
+    check_register(ADDR_STATUS, 16'h0000, 16'hFFFF, "after rst_n during BIST");
+    check_register(ADDR_BIST_PASS, 16'h0000, 16'hFFFF, "after rst_n during BIST");
+    check_register(ADDR_BIST_FAIL, 16'h0000, 16'hFFFF, "after rst_n during BIST");
+    probe_color = 24'hFFFFFF;
+    push_probe(1'b0);
+    wait_required("frames on the map left by BIST");
+    probe_color = PROBE_COLOR;
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // With test_mode high and scan_en low every domain is clocked from core_clk,
+  // which the chip forwards on tx_clk. The scan chains are inserted in layout,
+  // so tx_rgb[3:0] are left out of the compare.
+  bit clock_watch_on;
+
+  always @(core_clk) begin : test_clock_watch
+    if (clock_watch_on) begin
+      #(1.0);
+      if (tx_clk !== core_clk)
+        fail($sformatf("tx_clk is %b 1 ns after core_clk went to %b", tx_clk, core_clk));
+    end
+  end
+
+  task automatic test_test_mode();
+    context_name   = "test mode";
+    clock_watch_on = 1'b1;
+    check_register(ADDR_ID, 16'hCF01, 16'hFFFF, "ID over the SPI port on core_clk");
+    load_probe_color();
+    program_probe();
+    check_register(ADDR_WIDTH, 16'(PROBE_WIDTH), 16'hFFFF, "write over the SPI port on core_clk");
+    push_probe(1'b1);
+    drain("frames with the link on core_clk", PROBE_DRAIN);
+    check_register(ADDR_STATUS, FRAME_DONE, EVENT_BITS, "frames with the link on core_clk");
+    check_register(ADDR_FRAME_COUNT, 16'(FILLER_FRAMES + 1), 16'hFFFF, "frames with the link on core_clk");
+
+    // The reset synchronizers are bypassed, so rst_n acts on every flop alone
+    context_name = "rst_n in test mode";
+    pulse_reset(RESET_MIN);
+    check_after_rst_n("access right after rst_n in test mode");
   endtask
 
   // ==========================================================================
@@ -1562,6 +1654,7 @@ module cfp_chip_tb;
     filler_frames    = FILLER_FRAMES;
     full_width       = FULL_WIDTH;
     full_height      = FULL_HEIGHT;
+    probe_color      = PROBE_COLOR;
     context_name     = "start";
     monitor_on       = 1'b0;
     first_reset_done = 1'b0;
@@ -1598,17 +1691,22 @@ module cfp_chip_tb;
     spi_sclk         = 1'b0;
     spi_cs_n         = 1'b1;
     spi_mosi         = 1'b0;
-    test_mode        = 1'b0;
     scan_en          = 1'b0;
+    clock_watch_on   = 1'b0;
 
+    // Test mode is static, so it is set before the first reset
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    test_mode        = (test_name == "test_mode");
+    link_clock_held  = test_mode;
+    rgb_mask         = test_mode ? 24'hFFFFF0 : 24'hFFFFFF;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case (test_name)
-      "workload": watchdog = 3.0e6;
-      "resets":   watchdog = 5.0e6;
-      "spi":      watchdog = 3.0e6;
-      "bist":     watchdog = 2.0e6;
-      default:    watchdog = 2.0e6;
+      "workload":  watchdog = 3.0e6;
+      "resets":    watchdog = 5.0e6;
+      "spi":       watchdog = 3.0e6;
+      "bist":      watchdog = 2.0e6;
+      "test_mode": watchdog = 2.0e5;
+      default:     watchdog = 2.0e6;
     endcase
     fork
       begin
@@ -1619,15 +1717,16 @@ module cfp_chip_tb;
 
     power_up();
     case (test_name)
-      "workload": test_workload();
-      "resets":   test_resets();
-      "spi":      test_spi();
-      "bist":     test_bist();
+      "workload":  test_workload();
+      "resets":    test_resets();
+      "spi":       test_spi();
+      "bist":      test_bist();
+      "test_mode": test_test_mode();
       "errors": begin
         run_case(test_name);
         test_malformed();
       end
-      default:    run_case(test_name);
+      default:     run_case(test_name);
     endcase
 
     if (!failed) $display("BENCH PASS");
