@@ -64,9 +64,10 @@ synth: $(RESULTS_DIR)/1_2_yosys.v
 # Own stages on saved databases
 # ------------------------------------------------------------------------------
 
-# stage name, script, stage before, its output, this stage's output
+# stage name, script, stage before, its output, this stage's output, and any
+# further scripts that the stage sources
 define stage
-$(eval $(call stamp,$(1),flow/$(2).tcl $(COMMON),$(STAMP_DIR)/$(3).sha))
+$(eval $(call stamp,$(1),flow/$(2).tcl $(6) $(COMMON),$(STAMP_DIR)/$(3).sha))
 $(5): $(STAMP_DIR)/$(1).sha | $(4)
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(LOG_DIR)/$(1).log flow/$(2).tcl
 endef

@@ -555,17 +555,21 @@ Receive            capture registers, input FIFO write side            x < 300, 
 Line-buffer block  one row of two 2P macros, pins up, facing a         x 300 to 1,760, y 100 to 560
                    320 um band that holds the phasor lanes
 Persistence        frame-store controller, blend datapath              x 500 to 1,200, y 570 to S - 1,309
-Frame store        three rows of two 1024x64 macros, pins down, a      x 0 to 1,630, y S - 1,309 to S
-                   100 um channel under each row, 60 um between
+Frame store        three rows of two 1024x64 macros, pins down, a      x 0 to 1,719, y S - 1,309 to S
+                   100 um channel under each row, 150 um between
                    columns
 Filter back end    kernel sums, CORDIC, power average                  x 1,690 to S, y 0 to 800
 Control            SPI slave, register bank, BIST controller           x 1,690 to S, y 800 to 1,100
-Output             threshold, color map, output FIFO, transmit         x 1,690 to S, y 1,100 to S
+Output             threshold, color map, output FIFO, transmit         x 1,730 to S, y 1,100 to S
 =================  ==================================================  ==================================
 
 The frame-store stack is 3 x (336.46 + 100) = 1,309 um tall and
-2 x 784.48 + 60 = 1,629 um wide, so it spans y 838 to 2,147. The east strip
-of 457 um holds the 416.64 um color-map macro.
+2 x 784.48 + 150 = 1,719 um wide, so it spans y 838 to 2,147. Metal2 is
+closed over the macros and Metal4 is open only in narrow columns, so the gap
+between the columns and the east strip carry the upright wires of the stack,
+such as the read data of the two upper rows on its way to the read mux below
+it and the write data and address shared by each column. The gap gets no
+cells. The east strip of 428 um holds the 416.64 um color-map macro.
 
 9.3 Power
 ---------

@@ -25,6 +25,13 @@ export CTS_ARGS          = -sink_clustering_enable \
 export ROUTE_SETUP_FLOOR ?= 0.3
 export ROUTE_GLOBAL_ONLY ?= 0
 
+# Detailed routing also starts with at most this global-route overflow. The
+# global router counts Metal4 as closed over the frame-store macros, whose
+# Metal4 is open over about a third of their width, and the 97 nets that it
+# still routes across them (1,498 units of overflow on the first database)
+# are left to the detailed router there.
+export ROUTE_MAX_OVERFLOW ?= 2000
+
 # The ECO reads the parasitics that signoff extracted, where they exist.
 export SIGNOFF_PARASITICS ?= $(abspath $(BUILD))/signoff/cfp_chip/parasitics
 
@@ -37,7 +44,7 @@ export KLAYOUT     ?= klayout
 # ------------------------------------------------------------------------------
 
 $(eval $(call stage,3_1_scan_stitch,scan_stitch,3_1_global_place,$(R)/3_1_global_place.odb,$(R)/3_1_scan_stitch.odb))
-$(eval $(call stage,4_cts,cts,3_3_detail_place,$(R)/3_place.odb,$(R)/4_cts.odb))
+$(eval $(call stage,4_cts,cts,3_3_detail_place,$(R)/3_place.odb,$(R)/4_cts.odb,flow/cts_link.tcl))
 $(eval $(call stage,5_route,route,4_cts,$(R)/4_cts.odb,$(R)/5_route.odb))
 $(eval $(call stage,6_finish,finish,5_route,$(R)/5_route.odb,$(R)/final.odb))
 

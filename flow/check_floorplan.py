@@ -140,8 +140,8 @@ if len(frame_store) == 6:
     check(rows[0] - stack_bottom >= 100 - 0.01, "the lowest frame-store row has no 100 um channel below")
     columns = sorted({round(box[0], 2) for box in boxes})
     width = boxes[0][2] - boxes[0][0]
-    check(len(columns) == 2 and columns[1] - columns[0] - width >= 60 - 0.01,
-          "frame-store columns are not 60 um apart")
+    check(len(columns) == 2 and columns[1] - columns[0] - width >= 150 - 0.01,
+          "frame-store columns are not 150 um apart")
     check(abs(columns[0]) < 0.01 and abs(max(box[3] for box in boxes) - side) < 0.01,
           "frame store is not against the west and north edges")
 

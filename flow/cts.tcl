@@ -330,7 +330,7 @@ foreach net $clock_rule_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-detailed_placement
+detailed_placement -max_displacement {1000 1000}
 foreach net $clock_rule_nets {
   [[driver_of $net] getInst] setPlacementStatus FIRM
 }
@@ -385,10 +385,30 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree nets: [llength $tree_nets]"
 
+# Pad inputs leave the tree nets while the tree is built, because the tree
+# builder clocks a pad as a macro and then crashes in its latency balancing
+# (the forwarded transmit clock). They go back on their root nets after.
+set pad_pins {}
+foreach name $tree_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pad_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+
 # The names go as one plain string, since the tree builder looks up each
 # word and a Tcl list would brace the escaped bus names.
 estimate_parasitics -placement
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets [join $tree_nets " "]
+
+foreach entry $pad_pins {
+  lassign $entry iterm net
+  $iterm connect $net
+  puts "pad pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on [$net getName]"
+}
 
 # ------------------------------------------------------------------------------
 # Macro clock pins
@@ -479,7 +499,13 @@ foreach key [lsort [array names pins_of]] {
   puts [format "%-48s %d clock pins on %s" $macro_name [llength $pins] [$target getName]]
 }
 
-detailed_placement
+detailed_placement -max_displacement {1000 1000}
+
+# ------------------------------------------------------------------------------
+# Link clock tree
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/cts_link.tcl
 
 # ------------------------------------------------------------------------------
 # Timing with the built tree
@@ -562,18 +588,25 @@ foreach quadrant {0 1 2 3} {
   puts [format "tap %d: own flops %.3f ns, gated flops %.3f ns, %d delay buffers" \
     $quadrant [median $own] [median $gated] $count]
 }
-detailed_placement
+detailed_placement -max_displacement {1000 1000}
 estimate_parasitics -placement
 
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# With both corners loaded, the forwarded tx_clk takes one corner's latency
+# at the other too (7.04 ns in place of about 2.5 at the fast corner), so the
+# transmit outputs show false hold misses of about 4 ns and false setup
+# misses of up to 0.9 ns. Repair here leaves those outputs alone, and
+# sign-off times them one corner at a time.
+set_false_path -setup -to [get_ports {tx_valid tx_sol tx_sof tx_rgb[*]}]
+set_false_path -hold -to [get_ports {tx_valid tx_sol tx_sof tx_rgb[*]}]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
 
-detailed_placement
+detailed_placement -max_displacement {1000 1000}
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

@@ -67,6 +67,11 @@ foreach inst [$block getInsts] {
 # Repair
 # ------------------------------------------------------------------------------
 
+# Both corners are loaded here, so the forwarded tx_clk takes one corner's
+# latency at the other and the transmit outputs show false setup and hold
+# misses. Repair leaves them to sign-off's own corners.
+set_false_path -to [get_ports {tx_valid tx_sol tx_sof tx_rgb[*]}]
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp
 repair_timing -hold  -hold_margin 0.05
@@ -81,7 +86,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement {1000 1000}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

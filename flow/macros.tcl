@@ -74,12 +74,16 @@ place_at [lindex $line_buffers 1] $lb_right $lb_bottom MX
 # ------------------------------------------------------------------------------
 
 # Three rows of two macros against the west and north edges, pins down, each
-# row above a 100 um channel for its read registers, 60 um between columns.
+# row above a 100 um channel for its read registers. The 150 um gap between
+# the columns carries the read data of the upper rows down to the read mux:
+# with 60 um, 387 frame-store nets crossed the macros in global routing. At
+# 150 um the top row's halo meets the color map's, so no sliver of rows is
+# left between them without a supply strap.
 # Macro 0 sits in the lowest row, nearest the persistence datapath.
 set fs_width   [width_of $block [lindex $frame_store 0]]
 set fs_height  [height_of $block [lindex $frame_store 0]]
 set fs_channel 100.0
-set fs_gap     60.0
+set fs_gap     150.0
 set fs_pitch   [expr {$fs_height + $fs_channel}]
 set fs_top_row [expr {$core_h - $fs_height}]
 

@@ -57,12 +57,12 @@ set stack  [expr {$S - 1309}]
 set regions [subst {
   receive          0      0    300    300 {u_core/u_rx_link/* u_core/u_input_fifo/*}
   line_buffer    300    100   1760    560 {u_core/u_filter/u_line_buffer/* u_core/u_filter/g_lane*}
-  frame_store      0 $stack   1630     $S {u_core/u_persist/u_frame_store/g_macro* u_core/u_mbist/u_frame_group/*}
+  frame_store      0 $stack   1719     $S {u_core/u_persist/u_frame_store/g_macro* u_core/u_mbist/u_frame_group/*}
   persistence    500    570   1200 $stack {u_core/u_persist/*}
   filter_back   1690      0     $S    800 {u_core/u_filter/u_kernel_sum/* u_core/u_filter/u_atan2/*
                                           u_core/u_filter/u_power_avg/*}
   control       1690    800     $S   1100 {u_core/u_spi_slave/* u_core/u_regs/* u_core/u_mbist/*}
-  output        1690   1100     $S     $S {u_core/u_threshold/* u_core/u_color_map/* u_core/u_output_fifo/*
+  output        1730   1100     $S     $S {u_core/u_threshold/* u_core/u_color_map/* u_core/u_output_fifo/*
                                           u_core/u_tx_link/*}
 }]
 
