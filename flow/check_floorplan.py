@@ -129,7 +129,7 @@ if len(frame_store) == 6:
     boxes = sorted(core_box(inst) for inst in frame_store)
     for inst in frame_store:
         box = core_box(inst)
-        check(inside(box, (0, stack_bottom, 1630, side)), f"{inst.getName()} leaves the frame-store region")
+        check(inside(box, (0, stack_bottom, 1719, side)), f"{inst.getName()} leaves the frame-store region")
         check(inst.getOrient() == "R0", f"{inst.getName()} is {inst.getOrient()}, pins must face down")
     rows = sorted({round(box[1], 2) for box in boxes})
     check(len(rows) == 3, f"frame store has {len(rows)} rows, not 3")
@@ -147,7 +147,7 @@ if len(frame_store) == 6:
 
 if len(color_map) == 1:
     box = core_box(color_map[0])
-    check(inside(box, (1690, 1100, side, side)), "the color map leaves the output region")
+    check(inside(box, (1730, 1100, side, side)), "the color map leaves the output region")
     check(color_map[0].getOrient() == "R0", "the color map's pins must face down")
 
 # ------------------------------------------------------------------------------
