@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -14,11 +15,11 @@ GATPOLY = (5, 0)
 GATPOLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
 
-# Tile sizes follow the kit's own fill patterns (AFil and GFil).
-ACTIV_SQUARE = 3.4
-ACTIV_PITCH = 5.0
-GATPOLY_SIZE = (5.0, 1.4)
-GATPOLY_PITCH = (10.0, 2.5)
+# One 5 um tile holds an Activ square and two GatPoly bars (um, from its
+# lower left corner), after the kit's own fill pattern.
+TILE_PITCH     = 5.0
+ACTIV_BOX      = (0.3, 0.0, 3.7, 3.4)
+GATPOLY_BOXES  = [(0.0, 1.0, 4.0, 2.4), (0.0, 3.5, 4.0, 4.9)]
 CELL_CLEARANCE = 1.1
 
 parser = argparse.ArgumentParser()
@@ -52,46 +53,41 @@ inside = seal.holes()
 if inside.is_empty():
     sys.exit("no seal ring in the top cell")
 
-# Every placed cell, macro and pad keeps its own front end. The seal ring and
-# the via and fill cells are left out of the keep-out.
+# Every placed cell keeps its own front end, I/O fillers and row fill cells
+# too, since they hold Activ and NWell. Only the seal ring, the via cells and
+# the metal fill cells are left out.
+no_keep_out = re.compile(r"^(VIA_|sealring$|cfp_fill_)|_FILL_CELL$")
 outlines = db.Region()
 for instance in top.each_inst():
-    name = layout.cell(instance.cell_index).name
-    if name.startswith("VIA_") or "FILL" in name.upper() or "sealring" in name.lower():
-        continue
-    outlines.insert(instance.bbox())
+    if not no_keep_out.search(layout.cell(instance.cell_index).name):
+        outlines.insert(instance.bbox())
 outlines.merge()
 keep_out = outlines.sized(um(CELL_CLEARANCE))
 
-free = (inside - keep_out).merged()
+# The seal ring holds Activ and pSD, so it gets the same clearance.
+free = (inside.sized(-um(CELL_CLEARANCE)) - keep_out).merged()
 
 # ------------------------------------------------------------------------------
 # Fill cells
 # ------------------------------------------------------------------------------
 
-activ_cell = layout.create_cell("cfp_fill_activ")
-activ_cell.shapes(layout.layer(*ACTIV_FILL)).insert(
-    db.Box(0, 0, um(ACTIV_SQUARE), um(ACTIV_SQUARE)))
-activ_footprint = db.Box(0, 0, um(ACTIV_PITCH), um(ACTIV_PITCH))
+# A GatPoly bar that lands on Activ fill must cross it with an end cap
+# (GFil.j), so the lower bar spans the square with 0.3 um to spare on each
+# side and the upper bar lies in the gap above it.
+tile = layout.create_cell("cfp_fill_front")
+tile.shapes(layout.layer(*ACTIV_FILL)).insert(db.DBox(*ACTIV_BOX).to_itype(dbu))
+for box in GATPOLY_BOXES:
+    tile.shapes(layout.layer(*GATPOLY_FILL)).insert(db.DBox(*box).to_itype(dbu))
+footprint = db.Box(0, 0, um(TILE_PITCH), um(TILE_PITCH))
 
-gatpoly_cell = layout.create_cell("cfp_fill_gatpoly")
-gatpoly_cell.shapes(layout.layer(*GATPOLY_FILL)).insert(
-    db.Box(0, 0, um(GATPOLY_SIZE[0]), um(GATPOLY_SIZE[1])))
-gatpoly_footprint = db.Box(0, 0, um(GATPOLY_PITCH[0]), um(GATPOLY_PITCH[1]))
-
-# Both layers fill the same free area. The kit's own fill overlaps them in
-# the same way, since fill shapes form no device.
-activ_area = free
-gatpoly_area = free
-
-top.fill_region(activ_area, activ_cell.cell_index(), activ_footprint, db.Point(0, 0))
-top.fill_region(gatpoly_area, gatpoly_cell.cell_index(), gatpoly_footprint, db.Point(0, 0))
+top.fill_region(free, tile.cell_index(), footprint, db.Point(0, 0))
 
 # ------------------------------------------------------------------------------
 # Densities
 # ------------------------------------------------------------------------------
 
-die_area = inside.area() + seal.area()
+# The kit's density deck divides by the extent of the top cell.
+die_area = top.bbox().area()
 for name, layers in [("Activ", [ACTIV, ACTIV_FILL]), ("GatPoly", [GATPOLY, GATPOLY_FILL])]:
     shapes = db.Region()
     for layer in layers:
