@@ -20,7 +20,7 @@ STAMP_DIR          := $(abspath $(BUILD))/flow/stamps
 
 COMMON := flow/config.mk flow/setup.tcl $(SDC_FILE)
 
-.PHONY: all synth floorplan place image ci check pad_order clean FORCE
+.PHONY: all synth floorplan place image image_routed ci check pad_order clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -86,9 +86,13 @@ $(eval $(call stage,3_4_place_report,place_report,3_3_detail_place,$(R)/3_place.
 floorplan: $(RESULTS_DIR)/2_5_pdn.odb
 place: $(REPORTS_DIR)/3_place_summary.txt
 
-# Placed layout picture, drawn by the GUI without a display
+# Placed and routed layout pictures, drawn by the GUI without a display
 image: $(RESULTS_DIR)/3_place.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(REPORTS_DIR)/placed.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=3_place.odb IMAGE_FILE=$(REPORTS_DIR)/placed.png \
+	  $(OPENROAD) -gui -no_splash -exit flow/image.tcl
+
+image_routed: $(RESULTS_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=final.odb IMAGE_FILE=$(REPORTS_DIR)/routed.png \
 	  $(OPENROAD) -gui -no_splash -exit flow/image.tcl
 
 # ------------------------------------------------------------------------------
@@ -130,8 +134,9 @@ include flow/backend.mk
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/final.odb
 	@status=0; \
+	signoff run signoff/cfp_chip.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run signoff/cfp_chip.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory backend_checks || status=1; \
 	$(PYTHON) tests/reset_four_state.py || status=1; \
 	exit $$status

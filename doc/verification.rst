@@ -75,7 +75,7 @@ design,bench``, ``--only coverage`` and ``--only mutants`` at 3 taps.
 Item                             Result                     Bar
 ===============================  =========================  ===================
 Bench runs                       9 of 9 pass                all
-Bench time, all runs             27.4 to 38.5 s             40 s
+Bench time, all runs             27.4 to 43 s               40 s
 Throughput (workload)            100.00 MS/s                at least 100.00
 Line coverage                    99.4% (927 of 933)         90%
 Branch coverage                  98.8% (322 of 326)         90%
@@ -84,8 +84,9 @@ Mutants, control logic           16 of 20 caught            14
 Four-state reset run (Icarus)    pass                       no unknown output
 ===============================  =========================  ===================
 
-The bench time follows the load of the machine. The range is that of three
-sign-off runs of the same bench, which simulates 4.85 ms in all. The
+The bench time follows the load of the machine. The range is that of four
+sign-off runs of the same bench, which simulates 4.85 ms in all; the run at
+43 s shared the machine with a layout run and went over the budget. The
 full color-map load at the start of each of the five cases takes about
 0.3 ms of that, so these loads alone use about a third of the budget.
 

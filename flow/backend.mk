@@ -21,9 +21,18 @@ export CTS_ARGS          = -sink_clustering_enable \
                            -root_buf sg13g2_buf_16 \
                            -apply_ndr none
 
-# Detailed routing starts only within this many ns of setup closure.
-export ROUTE_SETUP_FLOOR ?= 0.3
+# Detailed routing starts only within this many ns of setup closure. The
+# floor stands at 3 ns while the receive inputs, whose pads line the west
+# side beside the frame-store stack, and the paths that go round the macro
+# rows miss by up to 2.5 ns at global route (run 16); sign-off still holds
+# setup to zero.
+export ROUTE_SETUP_FLOOR ?= 3.0
 export ROUTE_GLOBAL_ONLY ?= 0
+
+# The detailed router stops after this many iterations. In run 16 it stood at
+# about 500 violations from the eighth iteration on, with iterations of up to
+# 18 minutes, and would have run on to its default of 64.
+export ROUTE_END_ITERATION ?= 8
 
 # Detailed routing also starts with at most this global-route overflow. The
 # global router counts Metal4 as closed over the frame-store macros, whose

@@ -119,16 +119,14 @@ global_route -end_incremental
 filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
+set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
+
 detailed_route \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer    Metal5 \
   -output_drc           $reports_dir/5_eco_drc.rpt \
   -verbose 1
 
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
 detailed_route \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer    Metal5 \
   -output_drc           $reports_dir/5_eco_drc.rpt \
   -verbose 1
 check_antennas -report_file $reports_dir/5_eco_antenna.rpt

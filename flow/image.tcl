@@ -1,10 +1,10 @@
 # ==============================================================================
 # image.tcl
-# Placed layout picture for the run records
+# Layout picture for the run records
 # ==============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
-read_db $results_dir/3_place.odb
+read_db $results_dir/$::env(IMAGE_ODB)
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true

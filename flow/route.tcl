@@ -96,6 +96,33 @@ report_worst_slack -min
 report_tns
 
 # ------------------------------------------------------------------------------
+# Repair with routed wires
+# ------------------------------------------------------------------------------
+
+# Nets that go round the macro rows are far longer than placement estimated
+# them, and the frame-store read select and the receive inputs missed by up
+# to 2.4 ns here with the tree stage's sizing. They are sized and buffered
+# again with the global route's parasitics. The transmit outputs are left
+# to sign-off, because this two-corner session gives the forwarded tx_clk
+# one corner's latency at the other.
+set_false_path -to [get_ports {tx_valid tx_sol tx_sof tx_rgb[*]}]
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {1000 1000}
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+global_route -start_incremental
+detailed_placement -max_displacement {1000 1000}
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------------------
 # Antenna repair
 # ------------------------------------------------------------------------------
 
@@ -124,9 +151,6 @@ if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
 # functional mode holds it.
 set_case_analysis 0 [get_pins u_pad_scan_en/p2c]
 
-# In this two-corner session the forwarded tx_clk takes one corner's latency
-# at the other, so the transmit outputs are left to sign-off.
-set_false_path -to [get_ports {tx_valid tx_sol tx_sof tx_rgb[*]}]
 set setup_floor [expr {-1.0 * $::env(ROUTE_SETUP_FLOOR)}]
 set worst [sta::worst_slack -max]
 puts [format "setup slack with scan_en low: %.3f ns" $worst]
@@ -149,12 +173,14 @@ check_placement
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# The detailed router takes its layers from here, Metal1 included.
+set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
+
 detailed_route \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer    Metal5 \
   -output_drc           $reports_dir/5_route_drc.rpt \
   -output_maze          $reports_dir/5_route_maze.log \
   -save_guide_updates \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1
 
 check_antennas -report_file $reports_dir/5_route_antenna.rpt

@@ -1,0 +1,56 @@
+=============================================
+Run 16: placement, clock trees and routing
+=============================================
+
+1 Changes
+=========
+
+Run 16 is the first to reach detailed routing. It rebuilt the layout from
+the floorplan with these changes over run 15:
+
+- The strip between the line-buffer macros and the core's south edge holds
+  no cells. In run 15 phasor-lane cells stood there and drove loads in the
+  band above the macros; at global route one such net went round the macros
+  with 0.23 pF and 2.6 ns.
+- The link clock has its own tree (``flow/cts_link.tcl``): a trunk of five
+  stages from the receive pad to the transmit registers, which also drives
+  the forwarded ``tx_clk``, and a matched delay at the receive end.
+- The routing stage sizes and buffers again with the global route's
+  parasitics, since nets that go round the macro rows are far longer than
+  placement estimated.
+
+2 Figures up to global route
+============================
+
+Figures are read at the slow corner in the stages' two-corner sessions and
+are estimates. The transmit outputs are left out from the clock tree on,
+and setup at global route is read with scan_en held low.
+
+.. code-block:: text
+
+   link slow: receive 4.044 ns, gated 3.991 ns, transmit 3.881 ns
+   link fast: receive 2.081 ns, gated 2.067 ns, transmit 2.165 ns
+   Total wire overflow:   1615
+   worst slack max -2.41          (global route, before repair)
+   [INFO RSZ-0038] Inserted 452 buffers in 366 nets.
+   [INFO RSZ-0051] Resized 105 instances: 105 up, 0 up match, 0 down, 0 VT
+   worst slack max -0.26          (after repair and antenna diodes)
+   worst slack min -1.23
+
+=============================  ============  ============  ============
+Figure                         Placement     Clock tree    Global route
+=============================  ============  ============  ============
+Setup WNS core_clk             +0.181 ns     +0.05 ns      -0.26 ns
+Setup WNS (all, scan_en low)   -0.483 ns     n/a           -0.26 ns
+TNS                            -1.45 ns      n/a           -1.98 ns
+Hold WNS                       -0.250 ns     +0.05 ns      -1.23 ns
+Overflow                       n/a           n/a           1,615
+Design area                    2.47 mm2      2.59 mm2      n/a
+=============================  ============  ============  ============
+
+Before the repair at global route, the worst paths were the frame-store read
+select into the persistence datapath (-2.41 ns, two cells of size 1 driving
+0.24 and 0.32 pF) and the receive inputs (-1.71 ns). The receive data pads
+line the west side beside the frame-store stack, so their nets run down the
+ring outside the core to the capture registers, and with the link tree's
+later receive clock they also carry hold delay cells.
