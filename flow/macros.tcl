@@ -131,6 +131,12 @@ foreach row {0 1 2} {
 }
 block_gap [expr {$lb_left + $lb_width}] $lb_bottom $lb_right [expr {$lb_bottom + $lb_height}]
 
+# The strip between the line buffers and the core's south edge gets no cells.
+# Phasor-lane cells placed there drove loads in the band above the macros,
+# and their nets went round the macros (2.6 ns on one lane net at global
+# route).
+block_gap $lb_left 0 [expr {$lb_right + $lb_width}] [expr {$lb_bottom - $halo}]
+
 foreach name [concat $line_buffers $frame_store $color_map] {
   set box [[$block findInst $name] getBBox]
   puts [format "%-48s %-4s %9.2f %9.2f %9.2f %9.2f" $name [[$block findInst $name] getOrient] \
