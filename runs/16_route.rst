@@ -54,3 +54,41 @@ select into the persistence datapath (-2.41 ns, two cells of size 1 driving
 line the west side beside the frame-store stack, so their nets run down the
 ring outside the core to the capture registers, and with the link tree's
 later receive clock they also carry hold delay cells.
+
+3 Detailed route
+================
+
+The first detailed route stood at about 500 violations from its eighth
+iteration on, with iterations of up to 18 minutes, and was stopped in its
+eleventh. It was run again from the saved global-route database with the
+stage's detailed-routing commands and a cap of eight iterations
+(``ROUTE_END_ITERATION``), which gave the same counts:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17844.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 3088.
+   [INFO DRT-0199]   Number of violations = 2509.
+   [INFO DRT-0199]   Number of violations = 669.
+   ...
+   [INFO DRT-0199]   Number of violations = 506.      (iteration 8)
+   [INFO ANT-0002] Found 23 net violations.
+   Design area 2614531 um^2 57% utilization.
+
+Of the 506 violations left, 479 lie over the frame-store macros: 324 Metal4
+shorts against the macros' own supply columns, 127 Metal5 shorts against the
+Metal5 supply stripes over them, and Metal4 spacing. They belong to 110
+nets, 54 of them in ``u_frame_store`` and 12 in the line buffer, and are the
+nets that the global route left across the macros. 27 lie elsewhere in the
+core. The routed database therefore has shorts, and its GDS fails DRC and
+LVS on them.
+
+4 Open
+======
+
+The nets across the macros need a route through the gap or round the stack
+before the layout can be clean. Candidates for the next run are steering
+buffers at the gap's mouths for the nets whose pins line up across the
+macro rows, routing blockages over the macros on Metal4 and Metal5 for
+signal nets in the global router's view, and a pad order that puts no
+receive pads beside the stack.

@@ -3,10 +3,9 @@ Flow runs
 =============================================
 
 The runs that decided something are listed below, with the stage each
-reached. Timing is at the slow corner with the functional SDC and ideal
-clocks, and hold at the fast corner. Area is the placed design area with
-macros. Overflow and DRC counts need a global and a detailed route, which
-these runs did not reach.
+reached. Timing is at the slow corner with the functional SDC, with ideal
+clocks up to placement, and hold at the fast corner. Area is the placed design area with
+macros. The DRC count is the detailed router's own.
 
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 Run   Record                       Stage reached   WNS         TNS        Hold       Overflow  DRC    Area
@@ -20,7 +19,21 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 10    ``10_clock_tree.rst``        clock tree      -0.92 ns    n/a        n/a        n/a       n/a    n/a
 11    ``11_backend_checks.rst``    clock tree      n/a         n/a        n/a        n/a       n/a    n/a
 12    ``12_global_route.rst``      global route    n/a         n/a        n/a        not met   n/a    n/a
+07    ``07_placement.rst``         placement       -0.447 ns   -2.15 ns   -0.243 ns  n/a       n/a    2.47 mm2
+13    ``13_clock_tree.rst``        clock tree      +0.04 ns    n/a        n/a        n/a       n/a    2.58 mm2
+14    ``14_global_route.rst``      global route    n/a         n/a        n/a        20,843    n/a    n/a
+08    ``08_placement.rst``         placement       -0.502 ns   -1.80 ns   -0.256 ns  n/a       n/a    n/a
+09    ``08_placement.rst``         placement       -9.918 ns   -445.42 ns -0.265 ns  n/a       n/a    n/a
+15    ``15_global_route.rst``      global route    n/a         n/a        n/a        1,498     n/a    2.58 mm2
+16    ``16_route.rst``             detailed route  -0.26 ns    -1.98 ns   -1.23 ns   1,615     506    2.61 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
+
+Runs 07 to 16 are listed in the order they ran. From run 13 on, WNS and hold
+are read in the stages' two-corner sessions with the transmit outputs left
+to sign-off, and for run 16 at global route after its repair, with scan_en
+held low. Run 14's overflow is FastRoute's, runs 15 and 16 give CUGR's. Run
+09 is the dropped trial of closed frame-store channels, recorded with run
+08. Sign-off figures of run 16 are in the README and ``signoff.csv``.
 
 Runs 10 to 12 worked on the placement of runs 03 and 04. Run 10 built the
 core clock tree (setup after the tree and hold repair is given), run 11 ran the
@@ -28,5 +41,5 @@ project's own layout checks on that database, and run 12 stopped in global
 routing with overflow left.
 
 Run 01 gives the floorplan's macros and cells at 3 taps. Run 03 used the
-5-tap netlist in the earlier 2,360 um core. ``placed.png`` shows run 06, with
+5-tap netlist in the earlier 2,360 um core. ``placed.png`` shows run 16, with
 the cell density over the macros and the pad ring.
