@@ -107,11 +107,14 @@ handoff: $(R)/final.odb
 
 CHECKS := $(CURDIR)/flow/checks
 
+# Every check runs even when an earlier one fails.
 backend_checks: $(R)/final.odb
+	@status=0; \
 	$(PYTHON) $(CHECKS)/clock_tree.py --odb $(R)/final.odb --spef-dir $(R) \
-	  --sdc constraints/func.sdc --sdc constraints/shift.sdc
-	$(PYTHON) $(CHECKS)/decap.py --odb $(R)/final.odb
-	$(PYTHON) $(CHECKS)/spares.py --odb $(R)/final.odb
-	$(PYTHON_EXE) $(CHECKS)/tm2_spacing.py --gds $(R)/final.gds
-	$(PYTHON) $(CHECKS)/scan_shift.py --netlist $(R)/final.v --chains $(R)/scan_chains.txt
-	$(PYTHON) $(CHECKS)/bist_netlist.py --netlist $(R)/final.v
+	  --sdc constraints/func.sdc --sdc constraints/shift.sdc || status=1; \
+	$(PYTHON) $(CHECKS)/decap.py --odb $(R)/final.odb || status=1; \
+	$(PYTHON) $(CHECKS)/spares.py --odb $(R)/final.odb || status=1; \
+	$(PYTHON_EXE) $(CHECKS)/tm2_spacing.py --gds $(R)/final.gds || status=1; \
+	$(PYTHON) $(CHECKS)/scan_shift.py --netlist $(R)/final.v --chains $(R)/scan_chains.txt || status=1; \
+	$(PYTHON) $(CHECKS)/bist_netlist.py --netlist $(R)/final.v || status=1; \
+	exit $$status

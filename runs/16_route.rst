@@ -92,3 +92,35 @@ buffers at the gap's mouths for the nets whose pins line up across the
 macro rows, routing blockages over the macros on Metal4 and Metal5 for
 signal nets in the global router's view, and a pad order that puts no
 receive pads beside the stack.
+
+5 Sign-off run
+==============
+
+``make signoff`` ran the finish stage (extraction, GDS, seal ring, the kit's
+metal fill and the own Activ and GatPoly fill) and then the sign-off command
+in both modes at the slow, typical and fast corners. The checks ended as
+below; the figures of each miss stand in ``signoff/pending``.
+
+=========================================================================  ==========
+Checks                                                                     Result
+=========================================================================  ==========
+lock, design, bench, coverage, mutants, gatesim                            pass
+size, equiv, rtl, structure, crossings                                     pass
+placement, macros, parasitics, corners, power                              pass
+constrained, sdc, exceptions                                               pass
+clocks (link port registers in func pass; spare-flop slew, shift skew)     fail
+slack, electrical, antenna                                                 fail
+grid (spare-cell supplies), ir (not computed for the same reason)          fail
+routing (shorts over the frame-store macros, minimum area, pad links)      fail
+lvs (4 shorts)                                                             fail
+=========================================================================  ==========
+
+The DRC check failed on 520 TV2.b markers at the supply-pad links, 38
+spacing markers on Metal2, Metal4, Metal5 and Via4 at the routing shorts,
+and 30 fill-density windows of 800 um on Metal2 to Metal5 (MxFil.h). The
+command's verdict was SIGNOFF FAIL with 20 checks passed; the figures are
+in ``signoff.csv`` (power 80.2 mW, 40,931 synthesized cells). The own scripts gave:
+decap 80.9% of the free sites, spares 2.57% with every flop within
+123.1 um, no TM2.bR marker, the scan shift and the netlist BIST passing, the
+four-state reset run passing, and the clock check failing (4.28 ns and
+2.17 ns at the slow corner).

@@ -11,60 +11,97 @@ the registers, the color map and the memory BIST.
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed design of flow run 06 (`runs/06_placement.rst`): the
-frame-store stack in the north-west, the line buffers in the south, the
-color map in the north-east and the pad ring round the die.
+The picture is the placed design of flow run 16 (`runs/16_route.rst`): the
+frame-store stack in the north-west with its 150 um gap, the line buffers in
+the south, the color map in the north-east and the pad ring round the die.
 
 ## Status
 
 The design is **not signed off**: no run of `signoff run signoff/cfp_chip.toml`
-has given SIGNOFF PASS, and no routed layout exists yet. The specification,
-the reference model, the RTL at full size, the testbench, the constraints of
-both modes and the flow through detailed placement are complete, and CI
-(`.ci/run`) passes on them. The clock tree, routing, fill, seal ring, ECO,
-hand-off and own-check stages are scripted and were run in part (runs 10 to
-12); global routing did not clear its overflow.
+has given SIGNOFF PASS. The RTL is frozen at commit a185cc9 (one BIST
+capture clock gate per macro), the last change under `rtl/`; from that
+commit on, CI also runs the coverage check.
 
-Targets against measured results follow. The figures come from commit
-cc5633d and the runs named; "open" means not yet measured on a layout.
+The whole flow ran to a routed, filled and sealed GDS (flow run 16,
+`runs/16_route.rst`), and `make signoff` ran the sign-off command in both
+modes at the slow, typical and fast corners and the project's own checks on
+it. The command's verdict was SIGNOFF FAIL: 20 checks passed, and grid,
+routing, antenna, ir, drc, lvs, slack, clocks and electrical failed. The
+routed layout is not clean: 479 of the detailed router's 506
+violations are shorts of nets that the global router left across the
+frame-store macros. Every miss is listed in `signoff/pending` with its
+figure and cause. Within that run the own-check target stopped at the
+failing clock check, so the decap, spare, TM2.bR, scan-shift and BIST
+scripts were run separately with the same commands on the same database;
+the target now runs every script before it fails. The routed picture is
+`runs/routed.png`.
+
+Targets against measured results follow. The layout figures come from flow run 16 at
+commit 6df0ee8 and its `make signoff` run, whose figures are recorded in
+`runs/signoff.csv`. Figures marked as estimates rest on placement or
+global-route parasitics.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Cells (planned size) | about 31,000 | 38,256 logic cells at 3 taps (trial synthesis: 35,193 at 3 taps, 44,543 at 5) | flow run 06 |
-| Macros | 9 at 3 taps (2 + 6 + 1) | 9 | flow run 06 |
-| Pads | 91 | 91 | flow run 06 |
+| Cells (planned size) | about 31,000 (locked bar 62,000) | 40,931 cells in the synthesized netlist, pads and macros included (1.32 times 31,000) | signoff `size` |
+| Macros | 9 at 3 taps (2 + 6 + 1) | 9 | flow run 16 |
+| Pads | 91 | 91 | flow run 16 |
 | Throughput | at least 100 MS/s | 100.00 MS/s | bench run `workload` |
-| Bench runs | all pass | 8 of 8 | signoff `--only design,bench` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.2% | signoff `--only coverage` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 16 | signoff `--only mutants` |
-| Core utilization at floorplan | 52% | 51.5% (2,147.04 um core, 2,868 um die) | flow run 06 |
-| Setup WNS, slow corner, placed, ideal clocks | 0 (placement budget -0.49 ns) | -0.485 ns (core clock +0.330 ns), TNS -2.00 ns | flow run 06 |
-| Setup and hold after the tree, with parasitics | 0 | open (run 10 estimate: setup -0.92 ns after hold repair) | flow run 10 |
-| Core clock insertion / skew | 3.5 ns / 0.6 ns | open (run 10 estimate: latest flop 3.87 ns, spread 1.26 ns) | flow run 10 |
-| Link clock port registers | within 300 ps | open (run 10 estimate: 1.77 to 3.43 ns) | flow run 10 |
-| Constraints (sdc, constrained, exceptions) | pass | pass | signoff `--early` on run 06 |
-| IR drop | 1.6% | open | |
-| Decap share of free sites | 60% | open (94.9% on a clock-tree database) | flow run 11 |
-| Spare cells | 2%, every flop within 200 um | open (2.72%, 124.5 um on a clock-tree database) | flow run 11 |
-| TM2.bR spacing | 5 um | open (0 markers on a clock-tree GDS) | flow run 11 |
-| Routing, DRC, LVS, antennas, density, seal ring | clean | open | |
-| Scan shift, BIST on the final netlist | pass | open (passed on a clock-tree netlist) | flow run 11 |
+| Bench runs, RTL and netlists | all pass | 9 of 9 on the RTL; gate-level runs pass on the synthesized and final netlists | signoff `bench`, `gatesim` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | signoff `coverage` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 16 | signoff `mutants` |
+| Equivalence, structure, crossings | pass | pass | signoff `equiv`, `structure`, `crossings` |
+| Core utilization at floorplan | 52% | 51.5% (2,147.04 um core, 2,868 um die) | flow run 16 |
+| Setup, slow corner, extracted | 0 | -2.17 ns in func (112 endpoints), shift passes | signoff `slack` |
+| Hold, extracted | 0 | -1.24 ns func, -2.19 ns shift (slow); -1.06 / -1.08 ns (fast) | signoff `slack` |
+| Link port registers, func | within 300 ps of their mean | pass at every corner | signoff `clocks` |
+| Core clock insertion / skew, slow | 3.5 ns / 0.6 ns | 4.28 ns / 2.17 ns (spare flops on the root net included) | `flow/checks/clock_tree.py` |
+| Clock-pin slew, typical | 150 ps | 2,083 ps at the spare flops (116 pins over) | signoff `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC limits | 160 slew, 69 capacitance and 14 fanout pins over (slow) | signoff `electrical` |
+| Power at the peak workload | estimated 100 to 150 mW | 80.2 mW (typical corner, activity of run `workload`) | signoff `power` |
+| IR drop | 1.6% | not measured: 1,296 spare cells have no supply net | signoff `ir` |
+| Decap share of free sites | 60% | 80.9% | `flow/checks/decap.py` |
+| Spare cells | 2%, every flop within 200 um | 2.57%, farthest flop 123.1 um | `flow/checks/spares.py` |
+| TM2.bR spacing | 5 um | 0 markers | `flow/checks/tm2_spacing.py` |
+| Fill density, Activ / GatPoly | 35 to 55% / at least 15% | 39.5% / 20.2% (finish stage) | flow run 16 |
+| Detailed-route violations | 0 | 506 (479 over the frame-store macros) | flow run 16 |
+| Routing, antennas | clean | 503 Metal4 and Metal5 shorts, 19,188 minimum-area markers, 71 pad nets on TopMetal2; 23 antenna nets | signoff `routing`, `antenna` |
+| DRC, LVS | clean | DRC: 520 TV2.b markers at the supply-pad links, 38 Metal2 to Metal5 and Via4 spacing markers at the routing shorts, 30 fill-density windows on Metal2 to Metal5; LVS: 4 shorts | signoff `drc`, `lvs` |
+| Supply connection | every supply pin on its net | 2,592 spare-cell supply pins on no net | signoff `grid` |
+| Scan shift, final netlist | pass | pass: 4 chains of 1,080 flops, 2,052 bits | `flow/checks/scan_shift.py` |
+| BIST, final netlist | pass | pass: 0fe3 | `flow/checks/bist_netlist.py` |
+| Four-state reset run | no unknown control output | pass | `tests/reset_four_state.py` |
 
 ### Open items
 
-- The placement meets its budget only just, on the transmit outputs, which
-  are timed with ideal clocks before the forwarded clock has its tree.
-- The core clock tree misses insertion and skew. The main cause is the clock
-  gate of the BIST frame-store read registers, which spans all six macros;
-  the link tree is not yet balanced across its receive and transmit ends.
-- Global routing left overflow that has not been located.
-- The units are not fenced into the regions of the plan; a fenced placement
-  stopped in the global placer.
-- RTL freeze has not been declared, so coverage is not yet part of CI.
+- Nets across the frame-store macros. Metal2 is closed over the macros and
+  Metal4 open only in narrow columns. The global router kept 97 nets across
+  them (CUGR; FastRoute kept 344 and did not converge), and the detailed
+  router shorted them to the macros' Metal4 supply columns and the Metal5
+  stripes (479 violations on 110 nets). They need steering through the
+  150 um gap, routing blockages for signal nets over the macros, or a pad
+  order without receive pads beside the stack.
+- Spare cells. The clock-tree stage creates the spare clusters after the
+  supplies are connected and never connects theirs, so 2,592 supply pins are
+  on no net (`grid`), and the IR drop could not be computed (`ir`). Their
+  flops hang on the core clock's root net, which gives the 2 ns clock-pin
+  slew, the pulse-width miss and the clock check's 4.28 ns insertion.
+- Timing after extraction. Setup misses by 2.17 ns on BIST compare paths
+  and the frame-store read select, hold by up to 1.24 ns on the frame-store
+  write data and by 2.19 ns on SPI inputs in shift mode; the ECO stage is
+  scripted but was not run on this database.
+- Clock trees. Core insertion and skew miss, fanout reaches 32 at some gated
+  roots, and in shift mode the receive registers sit 1.9 ns from the mean of
+  the port registers. The link tree meets its port-register target in the
+  functional mode at every corner.
+- Known DRC items from an earlier GDS that the run will show again: TopVia2
+  cuts 0.92 um apart where the supply-pad links of `flow/pdn.tcl` lay their
+  own via arrays over the grid's (472 TV2.b markers).
+- The units are not fenced into the regions of the plan.
+- `signoff/pending` also notes that the locked size limit is twice the
+  specification's planned cell count.
 - Surviving mutants and the other verification gaps are listed in
   `doc/verification.rst`.
-- `signoff/pending` notes that the locked size limit is twice the
-  specification's planned cell count.
 
 The project's own checks stand in for the targets that the sign-off command
 does not measure: clock insertion, skew and clock-pin slew by corner
@@ -101,6 +138,7 @@ make synth            # ORFS synthesis into build/flow
 make place            # floorplan, pads, macros, grid, placement
 make ci               # the flow through global placement, with its checks
 make signoff          # every stage to GDS, then the sign-off command and own checks
+make image_routed     # routed layout picture
 bash .ci/run          # the landing checks
 signoff run signoff/cfp_chip.toml --only lock,design,bench   # the test command
 ```
