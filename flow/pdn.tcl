@@ -189,12 +189,69 @@ proc bar_centre {block net_name layer side depth1 depth2 window centre} {
   return $best
 }
 
+# TopVia2 shapes that the grid itself laid, as boxes. Where a bar meets a ring
+# line at a strap end, the grid's via array already stands there, and a cut
+# of the bar's own array beside it would break the TopVia2 spacing (TV2.b,
+# 520 markers in flow run 16).
+proc grid_top_vias {block} {
+  set boxes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via == "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set top 0
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {$layer != "NULL" && [$layer getName] == "TopVia2"} {
+            set top 1
+          }
+        }
+        if {$top} {
+          lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+set grid_vias  [grid_top_vias $block]
+set via_clear  [expr {round((0.45 + 1.06 + 0.1) * $dbu)}]
+set skipped_cuts 0
+
+# Cuts on a 2 um pitch inside the box, except where a grid via stands within
+# the TopVia2 spacing of the cut.
 proc via_array {swire box} {
-  global top_via via_pitch
+  global top_via via_pitch grid_vias via_clear skipped_cuts
   lassign $box x1 y1 x2 y2
+  set near {}
+  foreach via $grid_vias {
+    lassign $via vx1 vy1 vx2 vy2
+    if {$vx2 + $via_clear > $x1 && $vx1 - $via_clear < $x2 && $vy2 + $via_clear > $y1 && $vy1 - $via_clear < $y2} {
+      lappend near $via
+    }
+  }
   for {set x [expr {$x1 + $via_pitch}]} {$x <= $x2 - $via_pitch} {incr x $via_pitch} {
     for {set y [expr {$y1 + $via_pitch}]} {$y <= $y2 - $via_pitch} {incr y $via_pitch} {
-      odb::dbSBox_create $swire $top_via $x $y STRIPE
+      set clear 1
+      foreach via $near {
+        lassign $via vx1 vy1 vx2 vy2
+        if {$x + $via_clear > $vx1 && $x - $via_clear < $vx2 && $y + $via_clear > $vy1 && $y - $via_clear < $vy2} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $top_via $x $y STRIPE
+      } else {
+        incr skipped_cuts
+      }
     }
   }
 }
@@ -247,6 +304,8 @@ foreach inst [$block getInsts] {
   puts [format "%-28s %-5s %-3s %-5s on %-9s at %8.1f" [$inst getName] $side $net \
     [expr {$crossing ? "over" : "into"}] [$link_layer getName] [expr {double($centre) / $dbu}]]
 }
+
+puts "supply pad links: $skipped_cuts TopVia2 cuts left out beside the grid's own vias"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
