@@ -74,7 +74,11 @@ place_at [lindex $line_buffers 1] $lb_right $lb_bottom MX
 # ------------------------------------------------------------------------------
 
 # Three rows of two macros against the west and north edges, pins down, each
-# row above a 100 um channel for its read registers. The 150 um gap between
+# row above a 150 um channel for its read registers. With 100 um channels the
+# nets that come down the gap and turn into the channel below the middle row
+# crowded Metal4 and Metal5 there (global-route overflow 684 on the placed
+# database, and 503 shorts left by the detailed router in flow run 16); with
+# 150 um the overflow on the placed database falls to 167. The 150 um gap between
 # the columns carries the read data of the upper rows down to the read mux:
 # with 60 um, 387 frame-store nets crossed the macros in global routing. At
 # 150 um the top row's halo meets the color map's, so no sliver of rows is
@@ -82,7 +86,7 @@ place_at [lindex $line_buffers 1] $lb_right $lb_bottom MX
 # Macro 0 sits in the lowest row, nearest the persistence datapath.
 set fs_width   [width_of $block [lindex $frame_store 0]]
 set fs_height  [height_of $block [lindex $frame_store 0]]
-set fs_channel 100.0
+set fs_channel 150.0
 set fs_gap     150.0
 set fs_pitch   [expr {$fs_height + $fs_channel}]
 set fs_top_row [expr {$core_h - $fs_height}]
