@@ -184,6 +184,11 @@ for {set i 0} {$i < $columns} {incr i} {
 puts [format "spares: %d clusters of %d cells on a %d by %d grid, %d logic cells before" \
   $cluster $per_cluster $columns $rows $logic_cells]
 
+# The spare cells take their supplies here, since no later stage connects
+# cells that it did not create itself (2,592 supply pins on no net in flow
+# run 16).
+global_connect
+
 # ------------------------------------------------------------------------------
 # Core clock trunk
 # ------------------------------------------------------------------------------
@@ -499,6 +504,87 @@ foreach key [lsort [array names pins_of]] {
   puts [format "%-48s %d clock pins on %s" $macro_name [llength $pins] [$target getName]]
 }
 
+# ------------------------------------------------------------------------------
+# Spare flop clocks
+# ------------------------------------------------------------------------------
+
+# The tree builder clusters the spare flops with each other, one leaf net
+# spanning up to three spare clusters (2,083 ps of clock slew in flow run
+# 16). Each cluster's flops move instead to the nearest ungated leaf net that
+# still has room for them under the limit of 8 sinks.
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set leaf_candidates {}
+foreach quadrant {0 1 2 3} {
+  foreach leaf [leaf_buffers [$block findNet core_clock_tap_$quadrant]] {
+    lappend leaf_candidates [list [[$leaf findITerm X] getNet] {*}[centre_of [$leaf getBBox]]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_sdfrbpq} [$inst getName]]} {
+    lappend spare_flops_of([lindex [regexp -inline {^spare_(\d+)_} [$inst getName]] 1]) $inst
+  }
+}
+set worst_spare_distance 0
+foreach spare_cluster [lsort -integer [array names spare_flops_of]] {
+  set flops $spare_flops_of($spare_cluster)
+  foreach flop $flops {
+    [$flop findITerm CLK] disconnect
+  }
+  lassign [centre_of [[lindex $flops 0] getBBox]] fx fy
+  set best {}
+  set best_distance {}
+  foreach candidate $leaf_candidates {
+    lassign $candidate net x y
+    if {[sink_count $net] + [llength $flops] > $max_fanout} {
+      continue
+    }
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$best == {} || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best == {}} {
+    error "no leaf net with room for the flops of spare cluster $spare_cluster"
+  }
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $best
+  }
+  set worst_spare_distance [expr {max($worst_spare_distance, $best_distance)}]
+}
+puts [format "spare flops: %d clusters on leaf nets, farthest leaf buffer %.1f um away" \
+  [array size spare_flops_of] [expr {$worst_spare_distance / double($dbu)}]]
+
+# Leaf nets that the spare flops left may have no sink now. Such a buffer
+# goes, and so does a buffer above it that is left with no sink.
+foreach candidate $leaf_candidates {
+  set net [lindex $candidate 0]
+  while {[sink_count $net] == 0} {
+    set driver [driver_of $net]
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set name [$buffer getName]
+    set parent [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    $driver disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    puts "removed the clock buffer $name, which was left with no sink"
+    set net $parent
+  }
+}
+
 detailed_placement -max_displacement {1000 1000}
 
 # ------------------------------------------------------------------------------
@@ -614,6 +700,7 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
+global_connect
 report_design_area
 report_clock_skew
 report_worst_slack -max
