@@ -117,6 +117,16 @@ global_route -start_incremental
 detailed_placement -max_displacement {1000 1000}
 global_route -end_incremental
 
+# Hold is repaired here too, with the routed wires and the clock tree's
+# routed delays: with the tree stage's repair alone, the frame-store write
+# data missed hold by 1.24 ns at the fast corner after extraction (flow run
+# 16), the macros' clock pins lying at the end of long clock wires.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement -max_displacement {1000 1000}
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -183,6 +193,17 @@ detailed_route \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1
 
+# Nets still over the antenna ratio after routing (23 in flow run 16) get
+# diodes, and the router repairs the wiring round them.
+if {[check_antennas -report_file $reports_dir/5_route_antenna_first.rpt] > 0} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  global_connect
+  detailed_route \
+    -output_drc           $reports_dir/5_route_drc.rpt \
+    -output_maze          $reports_dir/5_route_maze.log \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -verbose 1
+}
 check_antennas -report_file $reports_dir/5_route_antenna.rpt
 
 estimate_parasitics -placement
