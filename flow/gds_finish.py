@@ -1,6 +1,6 @@
 # ==============================================================================
 # gds_finish.py
-# Activ and GatPoly fill outside the cell outlines
+# Activ and GatPoly fill outside the cell outlines, and a second metal fill
 # ==============================================================================
 
 import argparse
@@ -83,12 +83,62 @@ footprint = db.Box(0, 0, um(TILE_PITCH), um(TILE_PITCH))
 top.fill_region(free, tile.cell_index(), footprint, db.Point(0, 0))
 
 # ------------------------------------------------------------------------------
+# Second metal fill
+# ------------------------------------------------------------------------------
+
+# The kit's metal fill keeps 1.5 to 2 um between its squares, so between the
+# routed wires of the logic area it fits few of them, and 30 windows of
+# 800 um on Metal2 to Metal5 stayed under the 25% minimum (MxFil.h, flow run
+# 16). A second pass puts 1 um squares 0.6 um apart into the space that is
+# left, 0.42 um or more from any other shape of the layer (MxFil.c), and
+# stays out of the macros and I/O cells, whose own layouts it does not know.
+METALS = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
+FILL_METALS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+METAL_SQUARE = 1.0
+METAL_PITCH = 1.6
+METAL_CLEARANCE = 0.42
+NO_METAL_FILL = (160, 0)
+TRANS = (26, 0)
+
+HARD_BLOCK_CELLS = ("RM_IHPSG13_", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
+hard_blocks = db.Region()
+for instance in top.each_inst():
+    if layout.cell(instance.cell_index).name.startswith(HARD_BLOCK_CELLS):
+        hard_blocks.insert(instance.bbox())
+hard_blocks.merge()
+no_metal_fill = region_of(NO_METAL_FILL) + region_of(TRANS).sized(um(1.0))
+
+offset = (METAL_PITCH - METAL_SQUARE) / 2.0
+for number, name in METALS:
+    if name not in FILL_METALS:
+        continue
+    taken = db.Region()
+    for datatype in (0, 2, 22, 23, 24):
+        shapes = top.begin_shapes_rec(layout.layer(number, datatype))
+        for pattern in HARD_BLOCK_CELLS:
+            shapes.unselect_cells(pattern + "*")
+        taken += db.Region(shapes)
+    # A square sits offset inside its footprint, so the footprint keeps the
+    # rest of the clearance from the shapes that are there.
+    blocked = taken.merged().sized(um(METAL_CLEARANCE - offset), um(METAL_CLEARANCE - offset), 4)
+    space = (inside - blocked - hard_blocks.sized(um(1.0)) - no_metal_fill).merged()
+    cell = layout.create_cell(f"cfp_fill_{name.lower()}")
+    cell.shapes(layout.layer(number, 22)).insert(
+        db.DBox(offset, offset, offset + METAL_SQUARE, offset + METAL_SQUARE).to_itype(dbu))
+    before = top.child_instances()
+    top.fill_region(space, cell.cell_index(), db.Box(0, 0, um(METAL_PITCH), um(METAL_PITCH)),
+                    db.Point(0, 0))
+    print(f"second fill {name}: {top.child_instances() - before} squares")
+
+# ------------------------------------------------------------------------------
 # Densities
 # ------------------------------------------------------------------------------
 
 # The kit's density deck divides by the extent of the top cell.
 die_area = top.bbox().area()
-for name, layers in [("Activ", [ACTIV, ACTIV_FILL]), ("GatPoly", [GATPOLY, GATPOLY_FILL])]:
+density_layers = [("Activ", [ACTIV, ACTIV_FILL]), ("GatPoly", [GATPOLY, GATPOLY_FILL])]
+density_layers += [(name, [(number, 0), (number, 22)]) for number, name in METALS]
+for name, layers in density_layers:
     shapes = db.Region()
     for layer in layers:
         shapes += region_of(layer)
