@@ -112,6 +112,14 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < longest + 512; cycle++) begin
       for (int c = 0; c < CHAINS; c++)
         rx_velocity[c] = pattern[c][cycle % PATTERN_BITS];
+      // Every functional data input toggles at random through shift. With
+      // scan_en high no flop may capture one, so a chain that took a
+      // functional input in place of its scan input shows as a mismatch.
+      // This is the check behind the shift mode's hold exception on spi_mosi.
+      {rx_valid, rx_sol, rx_sof, spi_mosi} = 4'($urandom());
+      rx_velocity[9:CHAINS] = (10 - CHAINS)'($urandom());
+      rx_power = 12'($urandom());
+      rx_bmode = 8'($urandom());
       #(SHIFT_PERIOD / 2.0);
       core_clk = 1'b1;
       rx_clk   = 1'b1;
