@@ -554,17 +554,21 @@ Region             Contents                                            Place (um
 Receive            capture registers, input FIFO write side            x < 300, y < 300
 Line-buffer block  one row of two 2P macros, pins up, facing a         x 300 to 1,760, y 100 to 560
                    320 um band that holds the phasor lanes
-Persistence        frame-store controller, blend datapath              x 500 to 1,200, y 570 to S - 1,309
-Frame store        three rows of two 1024x64 macros, pins down, a      x 0 to 1,719, y S - 1,309 to S
-                   100 um channel under each row, 150 um between
+Persistence        frame-store controller, blend datapath              x 500 to 1,200, y 570 to S - 1,459
+Frame store        three rows of two 1024x64 macros, pins down, a      x 0 to 1,719, y S - 1,459 to S
+                   150 um channel under each row, 150 um between
                    columns
 Filter back end    kernel sums, CORDIC, power average                  x 1,690 to S, y 0 to 800
 Control            SPI slave, register bank, BIST controller           x 1,690 to S, y 800 to 1,100
 Output             threshold, color map, output FIFO, transmit         x 1,730 to S, y 1,100 to S
 =================  ==================================================  ==================================
 
-The frame-store stack is 3 x (336.46 + 100) = 1,309 um tall and
-2 x 784.48 + 150 = 1,719 um wide, so it spans y 838 to 2,147. Metal2 is
+The frame-store stack is 3 x (336.46 + 150) = 1,459 um tall and
+2 x 784.48 + 150 = 1,719 um wide, so it spans y 688 to 2,147. The channels
+were 100 um until flow run 17: the nets that come down the gap and turn into
+the channel under the middle row crowded Metal4 and Metal5 there, and at
+150 um the global route of the placed database falls from 684 to 167 units
+of overflow. Metal2 is
 closed over the macros and Metal4 is open only in narrow columns, so the gap
 between the columns and the east strip carry the upright wires of the stack,
 such as the read data of the two upper rows on its way to the read mux below

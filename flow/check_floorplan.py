@@ -111,9 +111,12 @@ def inside(box, region):
 
 # Line buffers: one row, mirrored so that the pins on the macro's lower edge
 # face up into the 320 um band, which holds no macro.
+# The plan's 100 um channels under the frame-store rows are 150 um in the
+# floorplan (flow/macros.tcl), which the routing through the stack needs.
+FS_CHANNEL = 150
 stack_bottom = side
 if frame_store:
-    stack_bottom = side - 3 * (um(frame_store[0].getMaster().getHeight()) + 100)
+    stack_bottom = side - 3 * (um(frame_store[0].getMaster().getHeight()) + FS_CHANNEL)
 for inst in line_buffers:
     box = core_box(inst)
     check(inside(box, (300, 100, 1760, 560)), f"{inst.getName()} leaves the line-buffer block")
@@ -124,7 +127,7 @@ for inst in line_buffers:
         check(o[2] <= band[0] or o[0] >= band[2] or o[3] <= band[1] or o[1] >= band[3],
               f"{other.getName()} lies in the phasor band above {inst.getName()}")
 
-# Frame store: three rows of two, pins down, 100 um under each row.
+# Frame store: three rows of two, pins down, a 150 um channel under each row.
 if len(frame_store) == 6:
     boxes = sorted(core_box(inst) for inst in frame_store)
     for inst in frame_store:
@@ -135,9 +138,10 @@ if len(frame_store) == 6:
     check(len(rows) == 3, f"frame store has {len(rows)} rows, not 3")
     height = boxes[0][3] - boxes[0][1]
     for lower, upper in zip(rows, rows[1:]):
-        check(upper - lower - height >= 100 - 0.01,
+        check(upper - lower - height >= FS_CHANNEL - 0.01,
               f"frame-store channel at y {lower + height:.1f} is {upper - lower - height:.1f} um")
-    check(rows[0] - stack_bottom >= 100 - 0.01, "the lowest frame-store row has no 100 um channel below")
+    check(rows[0] - stack_bottom >= FS_CHANNEL - 0.01,
+          f"the lowest frame-store row has no {FS_CHANNEL} um channel below")
     columns = sorted({round(box[0], 2) for box in boxes})
     width = boxes[0][2] - boxes[0][0]
     check(len(columns) == 2 and columns[1] - columns[0] - width >= 150 - 0.01,
