@@ -68,16 +68,3 @@ set async_inputs [get_ports {rst_n spi_cs_n}]
 set_max_delay 9.700 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
-# ------------------------------------------------------------------------------
-# Functional data inputs in shift
-# ------------------------------------------------------------------------------
-
-# spi_mosi reaches only the functional D input of the SPI shift register's
-# first flop, whose scan flop takes its scan input while scan_en is high. The
-# cell's Liberty view keeps the D hold check whatever the scan enable, so the
-# pin's early arrival against the core clock's insertion shows as a hold miss
-# (2.19 ns in flow run 16) on a path that shift never captures. The scan
-# shift bench drives spi_mosi and every other functional data input with
-# random values on every shift cycle and fails on any chain mismatch, which
-# would show a functional input taken in shift.
-set_false_path -hold -from [get_ports spi_mosi]

@@ -115,7 +115,6 @@ module scan_shift_tb;
       // Every functional data input toggles at random through shift. With
       // scan_en high no flop may capture one, so a chain that took a
       // functional input in place of its scan input shows as a mismatch.
-      // This is the check behind the shift mode's hold exception on spi_mosi.
       {rx_valid, rx_sol, rx_sof, spi_mosi} = 4'($urandom());
       rx_velocity[9:CHAINS] = (10 - CHAINS)'($urandom());
       rx_power = 12'($urandom());
