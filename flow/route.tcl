@@ -193,11 +193,19 @@ detailed_route \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1
 
+# The routed database is kept before the antenna repair, which can fail.
+save_design 5_route_unrepaired.odb
+
 # Nets still over the antenna ratio after routing (23 in flow run 16) get
-# diodes, and the router repairs the wiring round them.
+# diodes, and the router repairs the wiring round them. The decap and fill
+# cells leave no room for a diode, so they come out first (the placement of
+# 52 diodes failed with them in) and go back after.
 if {[check_antennas -report_file $reports_dir/5_route_antenna_first.rpt] > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  check_placement
   detailed_route \
     -output_drc           $reports_dir/5_route_drc.rpt \
     -output_maze          $reports_dir/5_route_maze.log \
