@@ -325,10 +325,10 @@ puts "nets that lose their wires: $rerouted"
 # ------------------------------------------------------------------------------
 
 if {$mode == "func"} {
-  # Guides for every net, then decap and fill back before detailed routing,
-  # where decap stays clean of Metal1 spacing. The router keeps the wires that
-  # are there and routes the nets that have none.
-  route_globally
+  # The session's global route, kept up to date through every repair, gives
+  # the guides. Decap and fill go back before detailed routing, where decap
+  # stays clean of Metal1 spacing. The router keeps the wires that are there
+  # and routes the nets that have none.
   filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
