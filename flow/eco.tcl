@@ -196,6 +196,16 @@ if {$mode == "func"} {
     if {$driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
+    # A macro's clock pins stay on their own buffer beside the macro.
+    set on_macro 0
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] getType] == "BLOCK"} {
+        set on_macro 1
+      }
+    }
+    if {$on_macro} {
+      continue
+    }
     set master [[$driver getInst] getMaster]
     set groups [split_groups $loads $max_fanout]
     if {[llength $groups] > $max_fanout} {
@@ -230,6 +240,8 @@ if {$mode == "func"} {
   }
   puts "clock nets split: $clock_splits"
   global_connect
+  # The new buffers get legal places before the global route reads them.
+  legalize
 }
 
 # ------------------------------------------------------------------------------
