@@ -49,7 +49,7 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
 # Final database
 # ------------------------------------------------------------------------------
 
-set source_odb 5_eco.odb
+set source_odb [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_route.odb"}]
 load_design $source_odb
 set_propagated_clock [all_clocks]
 
