@@ -146,6 +146,7 @@ while {$columns * $rows < $clusters_needed} {
 }
 
 set cluster 0
+set spare_fixed {}
 for {set i 0} {$i < $columns} {incr i} {
   for {set j 0} {$j < $rows} {incr j} {
     lassign [free_point [expr {[$core xMin] + round(($i + 0.5) * [$core dx] / $columns)}] \
@@ -157,8 +158,7 @@ for {set i 0} {$i < $columns} {incr i} {
     set high [odb::dbNet_create $block ${prefix}_high]
     [$tie_lo findITerm L_LO] connect $low
     [$tie_hi findITerm L_HI] connect $high
-    $tie_lo setDoNotTouch 1
-    $tie_hi setDoNotTouch 1
+    lappend spare_fixed $tie_lo $tie_hi
     set k 0
     foreach master $spare_masters {
       set inst [place_cell $block $master ${prefix}_[string range $master 7 end]_$k \
@@ -174,7 +174,7 @@ for {set i 0} {$i < $columns} {incr i} {
         }
       }
       if {![string match *sdf* $master]} {
-        $inst setDoNotTouch 1
+        lappend spare_fixed $inst
       }
       incr k
     }
@@ -184,10 +184,24 @@ for {set i 0} {$i < $columns} {incr i} {
 puts [format "spares: %d clusters of %d cells on a %d by %d grid, %d logic cells before" \
   $cluster $per_cluster $columns $rows $logic_cells]
 
-# The spare cells take their supplies here, since no later stage connects
-# cells that it did not create itself (2,592 supply pins on no net in flow
-# run 16).
+# The spare cells take their supplies here, before they are marked
+# dont_touch, which global_connect respects: in flow run 18 the marked
+# cells' 2,592 supply pins stayed on no net.
 global_connect
+foreach inst $spare_fixed {
+  $inst setDoNotTouch 1
+}
+set unconnected 0
+foreach inst $spare_fixed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "$unconnected supply pins of spare cells are on no net"
+}
 
 # ------------------------------------------------------------------------------
 # Core clock trunk
