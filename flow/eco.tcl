@@ -9,8 +9,10 @@
 #   ECO_MODE=func   5_2_eco_shift.odb -> 5_eco.odb         clock fanout, slew,
 #                                                          setup and hold in
 #                                                          operation, routing
-# Repair reads the global router's parasitics, as in the routing stage, since
-# the resizer cannot update extracted ones. Cells that a session adds or
+# Repair reads placement parasitics. The resizer cannot update extracted
+# ones, and with global-route parasitics it needs a global route of every
+# net, which the global router does not give nets that keep their detailed
+# wires (RSZ-0074 on run 18's routed database). Cells that a session adds or
 # resizes lose the wires of their nets, and the functional session routes
 # every net without wires again, with the rest left in place. It extracts the
 # result for its closing report.
@@ -53,14 +55,16 @@ proc extract {} {
     read_spef -corner $corner $spef_dir/$corner.spef
   }
 }
-# Global routing as in the routing stage, which the repair estimates from.
+# Global routing with the routing stage's layers; it routes only the nets
+# that have no wires. CUGR left one such net, from a receive pad to a new
+# hold buffer, without a guide (GRT-0076), and FastRoute is used instead.
 proc route_globally {} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.50
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
-  global_route -use_cugr -allow_congestion -verbose
+  global_route -allow_congestion -verbose
 }
 
 # Both corners are loaded here, so the forwarded tx_clk takes one corner's
@@ -128,10 +132,8 @@ proc legalize {} {
 # A change of cells is followed by legal places and an incremental global
 # route of the nets it touched, as in the routing stage.
 proc settle {} {
-  global_route -start_incremental
   legalize
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
 }
 
 # ------------------------------------------------------------------------------
@@ -248,9 +250,8 @@ if {$mode == "func"} {
 # Timing before the repair
 # ------------------------------------------------------------------------------
 
-route_globally
-estimate_parasitics -global_routing
-puts "before the repair, global-route parasitics:"
+estimate_parasitics -placement
+puts "before the repair, placement parasitics:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -306,7 +307,7 @@ if {$mode == "func"} {
   settle
 }
 
-puts "after the repair, global-route parasitics:"
+puts "after the repair, placement parasitics:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -337,10 +338,10 @@ puts "nets that lose their wires: $rerouted"
 # ------------------------------------------------------------------------------
 
 if {$mode == "func"} {
-  # The session's global route, kept up to date through every repair, gives
-  # the guides. Decap and fill go back before detailed routing, where decap
-  # stays clean of Metal1 spacing. The router keeps the wires that are there
-  # and routes the nets that have none.
+  # The global router routes the nets that have no wires, and the detailed
+  # router keeps the wires that are there. Decap and fill go back before
+  # detailed routing, where decap stays clean of Metal1 spacing.
+  route_globally
   filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
