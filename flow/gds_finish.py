@@ -128,7 +128,7 @@ for number, name in METALS:
     before = top.child_instances()
     top.fill_region(space, cell.cell_index(), db.Box(0, 0, um(METAL_PITCH), um(METAL_PITCH)),
                     db.Point(0, 0))
-    print(f"second fill {name}: {top.child_instances() - before} squares")
+    print(f"second fill {name}: {top.child_instances() - before} placements of the 1 um fill cell (arrays count once)")
 
 # ------------------------------------------------------------------------------
 # Densities
