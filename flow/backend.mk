@@ -119,6 +119,7 @@ backend_checks: $(R)/final.odb
 	$(PYTHON) $(CHECKS)/spares.py --odb $(R)/final.odb || status=1; \
 	$(PYTHON_EXE) $(CHECKS)/tm2_spacing.py --gds $(R)/final.gds || status=1; \
 	$(PYTHON) $(CHECKS)/signal_layers.py --def $(R)/final.def || status=1; \
+	$(PYTHON_EXE) $(CHECKS)/min_area.py --gds $(R)/final.gds || status=1; \
 	$(PYTHON) $(CHECKS)/scan_shift.py --netlist $(R)/final.v --chains $(R)/scan_chains.txt || status=1; \
 	$(PYTHON) $(CHECKS)/bist_netlist.py --netlist $(R)/final.v || status=1; \
 	exit $$status
