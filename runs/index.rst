@@ -26,9 +26,14 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 09    ``08_placement.rst``         placement       -9.918 ns   -445.42 ns -0.265 ns  n/a       n/a    n/a
 15    ``15_global_route.rst``      global route    n/a         n/a        n/a        1,498     n/a    2.58 mm2
 16    ``16_route.rst``             detailed route  -0.26 ns    -1.98 ns   -1.23 ns   1,615     506    2.61 mm2
+17    ``17_route.rst``             detailed route  -0.31 ns    n/a        -0.27 ns   338       146    2.58 mm2
+18    ``18_signoff.rst``           sign-off        -1.35 ns    -7.01 ns   -0.28 ns   338       287    2.62 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
-Runs 07 to 16 are listed in the order they ran. From run 13 on, WNS and hold
+Runs 07 to 18 are listed in the order they ran. Run 17 stopped in its
+antenna repair after detailed routing and run 18 repeated its route stage;
+run 18's WNS, TNS and hold are sign-off's, after extraction (setup at the
+slow corner, hold at the fast corner, functional mode). From run 13 on, WNS and hold
 are read in the stages' two-corner sessions with the transmit outputs left
 to sign-off, and for run 16 at global route after its repair, with scan_en
 held low. Run 14's overflow is FastRoute's, runs 15 and 16 give CUGR's. Run
