@@ -151,9 +151,14 @@ above their row, and its earliest is a spare flop (2.25 ns).
 
 - Connect the spare cells' supplies before marking them dont_touch (commit
   5630fc3, in the tree stage; not in this run).
-- Hold the frame-store read registers to the channel below their row, which
-  is where the shorts, the long read nets and the late read clocks come
-  from.
+- The lowest row's read registers: 74 of its 256 stood in the channel above
+  the row. A trial on run 18's placed database moved them below their row
+  and legalized them: global-route overflow (CUGR, before the trees) fell
+  from 167 to 122 and the estimated WNS stayed at -0.48 ns, but 622 nets
+  still had Metal4 guides over the lowest row outside the gap (623 before),
+  so the move alone does not clear the Metal4 crossings where the shorts
+  lie. The Metal4 supply columns at the macros' top edge and the router's
+  use of Metal4 over the macros need a look of their own.
 - Take the ECO into ``make signoff`` once it keeps the antenna count, and
   repair the test_mode pad pin and the clock roots' fanout there or in the
   tree stage.

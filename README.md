@@ -89,9 +89,11 @@ placement or global-route parasitics.
   Metal4, most within 15 um below the top edge of the lowest row, where
   read registers of the lowest row's macros, placed in the channel above
   the row, reach the macros' pins on their lower edge across them, and meet
-  the macros' Metal4 supply columns. The read registers need a placement
-  region in the channel below their row. The antenna repair's second route
-  doubled the count (146 before it).
+  the macros' Metal4 supply columns. Moving those registers below the row
+  in a trial on the placed database lowered the global-route overflow from
+  167 to 122 but left the number of nets with Metal4 over the row as it was
+  (`runs/18_signoff.rst`). The antenna repair's second route doubled the
+  count (146 before it).
 - Spare-cell supplies. global_connect skips cells marked dont_touch, so the
   spare cells' 2,592 supply pins stayed on no net (`grid`) and the IR drop
   could not be computed (`ir`). Commit 5630fc3 connects them before the
