@@ -150,7 +150,10 @@ above their row, and its earliest is a spare flop (2.25 ns).
 ==========
 
 - Connect the spare cells' supplies before marking them dont_touch (commit
-  5630fc3, in the tree stage; not in this run).
+  5630fc3, in the tree stage; not in this run). The tree stage at that
+  commit, run outside ``make`` on run 18's placed database, left no supply
+  pin on no net (100,131 on their nets), where the earlier order stops at
+  its new guard with 2,592.
 - The lowest row's read registers: 74 of its 256 stood in the channel above
   the row. A trial on run 18's placed database moved them below their row
   and legalized them: global-route overflow (CUGR, before the trees) fell
