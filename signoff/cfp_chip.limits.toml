@@ -98,3 +98,9 @@ load_ff = 10000.0                  # 10 pF board load
 [[goal]]
 figure = "bench_throughput_msps"
 min = 100.0
+
+# Outline at RTL freeze: core 2,147.04 um square (568 rows) at 52% utilization of
+# the frozen netlist's macros and cells, die 2,868 um with the pad ring and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 8226000.0
