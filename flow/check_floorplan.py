@@ -155,6 +155,46 @@ if len(color_map) == 1:
     check(color_map[0].getOrient() == "R0", "the color map's pins must face down")
 
 # ------------------------------------------------------------------------------
+# Macro interface registers
+# ------------------------------------------------------------------------------
+
+# Every register that the global placement stage placed along a macro's pin
+# edge (macro_interface.txt) must still stand in that band after repair and
+# legalization, on the pin side and within the macro's width.
+BAND_UM = 40
+interface_path = os.path.join(results_dir, "macro_interface.txt")
+check(os.path.exists(interface_path), f"{interface_path} is missing")
+bound = 0
+if os.path.exists(interface_path):
+    with open(interface_path) as listing:
+        for line in listing:
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 3 or fields[2] not in ("below", "above"):
+                check(False, f"unparsed line in macro_interface.txt: {line.strip()}")
+                continue
+            macro_name, register_name, edge = fields
+            macro = block.findInst(macro_name)
+            register = block.findInst(register_name)
+            if macro is None or register is None:
+                check(False, f"{register_name} or {macro_name} is not in the database")
+                continue
+            bound += 1
+            outline = macro.getBBox()
+            box = register.getBBox()
+            if edge == "below":
+                gap = um(outline.yMin() - box.yMax())
+            else:
+                gap = um(box.yMin() - outline.yMax())
+            within = box.xMin() >= outline.xMin() - 20 * dbu and box.xMax() <= outline.xMax() + 20 * dbu
+            check(0 <= gap <= BAND_UM and within,
+                  f"{register_name} stands {gap:.1f} um off the pin edge of {macro_name}"
+                  f"{'' if within else ', outside its width'}")
+notes.append(f"{bound} macro interface registers in their bands")
+check(bound > 0, "no macro interface register listed")
+
+# ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------
 
