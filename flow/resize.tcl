@@ -103,12 +103,15 @@ estimate_parasitics -placement
 # Slew, capacitance and fanout
 # ------------------------------------------------------------------------------
 
-# Functional mode holds test_mode low, which makes the scan-enable tree a
-# constant that repair skips, so its slew and load misses would stay. Test
-# mode is released for this repair only.
+# Functional mode holds test_mode low, on the port and on the pad's core
+# pin, which makes the test_mode and scan-enable trees constants that repair
+# skips, so their slew and load misses would stay. Both are released for
+# this repair only.
 unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_pins u_pad_test_mode/p2c]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_pins u_pad_test_mode/p2c]
 
 # ------------------------------------------------------------------------------
 # Setup

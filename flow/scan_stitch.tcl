@@ -362,54 +362,62 @@ for {set c 0} {$c < $chain_count} {incr c} {
 close $report
 
 # ------------------------------------------------------------------------------
-# Scan enable tree
+# Scan enable and test mode trees
 # ------------------------------------------------------------------------------
 
 # The placement repair leaves the enable of every flop on one net, so the
 # stitch buffers it: loads are taken in the serpentine order in groups of
 # at most 8, the kit's fanout limit, each behind a buffer at its centre,
-# level by level up to the original driver.
-set enable_master sg13g2_buf_4
-set enable_fanout 8
-set level 0
-set loads {}
-foreach iterm [$scan_enable getITerms] {
-  if {[$iterm isInputSignal]} {
-    set box [$iterm getBBox]
-    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 0]
-  }
-}
-while {[llength $loads] > $enable_fanout} {
-  set ordered [serpentine $loads $band]
-  set next {}
-  for {set first 0} {$first < [llength $ordered]} {incr first $enable_fanout} {
-    set group [lrange $ordered $first [expr {$first + $enable_fanout - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach entry $group {
-      incr sum_x [lindex $entry 1]
-      incr sum_y [lindex $entry 2]
+# level by level up to the original driver. The test_mode net gets the same
+# tree, because every mode but one holds it constant and repair skips it
+# (2.69 ns of slew at its pad pin in flow run 18).
+proc buffer_tree {net prefix} {
+  global block db band
+  set master sg13g2_buf_4
+  set fanout 8
+  set level 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 0]
     }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    set name "scan_enable_${level}_[llength $next]"
-    set buffer [odb::dbInst_create $block [$db findMaster $enable_master] ${name}_buffer]
-    place_near $buffer $x $y
-    set net [new_net $block $name]
-    [$buffer findITerm X] connect $net
-    foreach entry $group {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lappend next [list [$buffer findITerm A] $x $y 0]
   }
-  set loads $next
-  incr level
+  while {[llength $loads] > $fanout} {
+    set ordered [serpentine $loads $band]
+    set next {}
+    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+      set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set name "${prefix}_${level}_[llength $next]"
+      set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer]
+      place_near $buffer $x $y
+      set branch [new_net $block $name]
+      [$buffer findITerm X] connect $branch
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      lappend next [list [$buffer findITerm A] $x $y 0]
+    }
+    set loads $next
+    incr level
+  }
+  foreach entry $loads {
+    [lindex $entry 0] connect $net
+  }
+  puts "$prefix: $level levels of $master"
 }
-foreach entry $loads {
-  [lindex $entry 0] connect $scan_enable
-}
-puts "scan enable: $level levels of $enable_master"
+
+buffer_tree $scan_enable scan_enable
+buffer_tree [[[pad_cell $block test_mode] findITerm p2c] getNet] test_mode
 
 save_design 3_1_scan_stitch.odb
