@@ -91,18 +91,33 @@ eco: $(R)/5_eco.odb
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each Liberty view is written in a session of its own, because with several
-# corners loaded a view takes the slow corner's clock-to-output.
+# Netlists, abstract and pad table come from one session on the final
+# database, and each Liberty view from a session of its own, because with
+# several corners loaded a view takes the slow corner's clock-to-output. The
+# folder is emptied first, so the manifest lists only this run's views.
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEW     = $(HANDOFF_DIR)/$(DESIGN_NAME)
 
 handoff: $(R)/final.odb
-	@mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(LOG_DIR)/handoff.log flow/handoff.tcl
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
-	    -log $(LOG_DIR)/handoff_$$corner.log flow/finish.tcl || exit 1; \
+	    -log $(LOG_DIR)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
 	done
-	cp $(R)/final.gds $(R)/final.v $(R)/final.lef $(R)/pad_order.txt $(HANDOFF_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cp $(R)/final.gds $(HANDOFF_VIEW).gds
+	cp $(R)/scan_chains.txt constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	$(PYTHON_EXE) flow/handoff_readback.py \
+	  --gds        $(HANDOFF_VIEW).gds \
+	  --lef        $(HANDOFF_VIEW).lef \
+	  --liberty    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).lib) \
+	  --netlist    $(HANDOFF_VIEW).v \
+	  --pg-netlist $(HANDOFF_VIEW)_pg.v \
+	  --present    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef) \
+	               $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/port_timing_$(corner).txt) \
+	               $(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc pad_order.txt scan_chains.txt spare_cells.txt)
+	$(PYTHON) flow/handoff_manifest.py --dir $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
 # Own checks
