@@ -104,6 +104,19 @@ proc place_cell {block master name x y} {
   return $inst
 }
 
+# A chain of count delay buffers at x y below upstream, whose last net is
+# returned.
+proc delay_chain {upstream x y prefix count} {
+  global block delay_master
+  for {set k 0} {$k < $count} {incr k} {
+    set delay [place_cell $block $delay_master ${prefix}_buffer_$k $x $y]
+    [$delay findITerm A] connect $upstream
+    set upstream [odb::dbNet_create $block ${prefix}_$k]
+    [$delay findITerm X] connect $upstream
+  }
+  return $upstream
+}
+
 # ------------------------------------------------------------------------------
 # Core clock net
 # ------------------------------------------------------------------------------
@@ -202,6 +215,46 @@ foreach inst $spare_fixed {
 if {$unconnected > 0} {
   error "$unconnected supply pins of spare cells are on no net"
 }
+
+# ------------------------------------------------------------------------------
+# Clock gates at their sinks
+# ------------------------------------------------------------------------------
+
+# A clock gate left where the placer put it, beside its enable logic, stood
+# up to 310 um from the registers it clocks, and its gated tree then ended
+# up to 0.7 ns after the others (flow run 19). Each gate moves to the free
+# point nearest its registers' centre.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated == "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre_of [[$iterm getInst] getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  lassign [free_point [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved_gates
+}
+unset sum_x sum_y count
+puts "clock gates moved to their sinks: $moved_gates"
+detailed_placement -max_displacement {1000 1000}
 
 # ------------------------------------------------------------------------------
 # Core clock trunk
@@ -536,23 +589,22 @@ proc sink_count {net} {
   return $count
 }
 
-set leaf_candidates {}
-foreach quadrant {0 1 2 3} {
-  foreach leaf [leaf_buffers [$block findNet core_clock_tap_$quadrant]] {
-    lappend leaf_candidates [list [[$leaf findITerm X] getNet] {*}[centre_of [$leaf getBBox]]]
-  }
-}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_sdfrbpq} [$inst getName]]} {
     lappend spare_flops_of([lindex [regexp -inline {^spare_(\d+)_} [$inst getName]] 1]) $inst
+    [$inst findITerm CLK] disconnect
+  }
+}
+set leaf_candidates {}
+foreach quadrant {0 1 2 3} {
+  foreach leaf [leaf_buffers [$block findNet core_clock_tap_$quadrant]] {
+    set net [[$leaf findITerm X] getNet]
+    lappend leaf_candidates [list $net {*}[centre_of [$leaf getBBox]]]
   }
 }
 set worst_spare_distance 0
 foreach spare_cluster [lsort -integer [array names spare_flops_of]] {
   set flops $spare_flops_of($spare_cluster)
-  foreach flop $flops {
-    [$flop findITerm CLK] disconnect
-  }
   lassign [centre_of [[lindex $flops 0] getBBox]] fx fy
   set best {}
   set best_distance {}
@@ -675,19 +727,114 @@ foreach quadrant {0 1 2 3} {
   set gap [expr {[median $gated] - [median $own]}]
   set count [expr {min(8, max(0, int(round($gap / $delay_step))))}]
   set tap [$block findInst core_clock_tap_buffer_$quadrant]
-  set upstream [[$tap findITerm A] getNet]
   lassign [$tap getLocation] x y
-  for {set k 0} {$k < $count} {incr k} {
-    set delay [place_cell $block $delay_master core_clock_delay_buffer_${quadrant}_$k $x $y]
-    [$delay findITerm A] connect $upstream
-    set upstream [odb::dbNet_create $block core_clock_delay_${quadrant}_$k]
-    [$delay findITerm X] connect $upstream
-  }
+  set upstream [delay_chain [[$tap findITerm A] getNet] $x $y core_clock_delay_$quadrant $count]
   [$tap findITerm A] disconnect
   [$tap findITerm A] connect $upstream
   puts [format "tap %d: own flops %.3f ns, gated flops %.3f ns, %d delay buffers" \
     $quadrant [median $own] [median $gated] $count]
 }
+estimate_parasitics -placement
+
+# The taps above level each quadrant's own flops with its gated ones, but the
+# quadrants differ: the north-west one, with the shortest path from the
+# root, came 0.45 ns ahead of the rest (flow run 19). Every quadrant but the
+# latest gets delay buffers on its branch feed, ahead of both its tap and
+# its gate buffer.
+set quadrant_median {}
+foreach quadrant {0 1 2 3} {
+  set all [sink_arrivals [$block findNet core_clock_tap_$quadrant]]
+  foreach leaf_net [leaf_nets $gate_net($quadrant)] {
+    foreach iterm [$leaf_net getITerms] {
+      set gate [$iterm getInst]
+      if {[string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        lappend all {*}[sink_arrivals [[$gate findITerm GCLK] getNet]]
+      }
+    }
+  }
+  if {[llength $all] > 0} {
+    dict set quadrant_median $quadrant [median $all]
+  }
+}
+set latest [tcl::mathfunc::max {*}[dict values $quadrant_median]]
+foreach quadrant [dict keys $quadrant_median] {
+  set gap [expr {$latest - [dict get $quadrant_median $quadrant]}]
+  set count [expr {min(8, max(0, int(round($gap / $delay_step))))}]
+  puts [format "quadrant %d: median %.3f ns, %d delay buffers to %.3f ns" \
+    $quadrant [dict get $quadrant_median $quadrant] $count $latest]
+  if {$count == 0} {
+    continue
+  }
+  set feed $branch_net($tap_side($quadrant))
+  set heads {}
+  foreach name [list core_clock_gate_buffer_$quadrant core_clock_delay_${quadrant}_buffer_0 core_clock_tap_buffer_$quadrant] {
+    set inst [$block findInst $name]
+    if {$inst != "NULL" && [[$inst findITerm A] getNet] == $feed} {
+      lappend heads [$inst findITerm A]
+    }
+  }
+  lassign [[$block findInst core_clock_tap_buffer_$quadrant] getLocation] x y
+  set upstream [delay_chain $feed $x $y core_clock_level_$quadrant $count]
+  foreach head $heads {
+    $head disconnect
+    $head connect $upstream
+  }
+}
+estimate_parasitics -placement
+
+# Gates with a shallow tree below them, a single register for some, end
+# ahead of the rest. Each such gate gets delay buffers ahead of its clock
+# pin that bring its registers' median to the latest quadrant's.
+set levelled_gates 0
+foreach quadrant {0 1 2 3} {
+  foreach leaf_net [leaf_nets $gate_net($quadrant)] {
+    foreach iterm [$leaf_net getITerms] {
+      set gate [$iterm getInst]
+      if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        continue
+      }
+      set arrivals [sink_arrivals [[$gate findITerm GCLK] getNet]]
+      if {[llength $arrivals] == 0} {
+        continue
+      }
+      set count [expr {min(8, max(0, int(round(($latest - [median $arrivals]) / $delay_step))))}]
+      if {$count == 0} {
+        continue
+      }
+      lassign [$gate getLocation] x y
+      set name [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]
+      set upstream [delay_chain $leaf_net $x $y ${name}_delay $count]
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $upstream
+      incr levelled_gates
+    }
+  }
+}
+puts "clock gates levelled: $levelled_gates"
+
+# A leaf that the tree builder made for spare flops alone sits a level above
+# the functional leaves and ends 0.4 ns early (flow run 19). Such leaves get
+# delay buffers ahead of their buffer in the same way.
+set levelled_leaves 0
+foreach quadrant {0 1 2 3} {
+  foreach leaf [leaf_buffers [$block findNet core_clock_tap_$quadrant]] {
+    set arrivals [sink_arrivals [[$leaf findITerm X] getNet]]
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set count [expr {min(8, max(0, int(round(($latest - [median $arrivals]) / $delay_step))))}]
+    if {$count < 2} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set name [regsub -all {[^A-Za-z0-9_]} [$leaf getName] _]
+    set upstream [delay_chain [[$leaf findITerm A] getNet] $x $y ${name}_delay $count]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $upstream
+    incr levelled_leaves
+  }
+}
+puts "leaf nets levelled: $levelled_leaves"
 detailed_placement -max_displacement {1000 1000}
 estimate_parasitics -placement
 
