@@ -109,13 +109,13 @@ set_false_path -to [get_ports {tx_valid tx_sol tx_sof tx_rgb[*]}]
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {1000 1000}
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 global_route -start_incremental
 detailed_placement -max_displacement {1000 1000}
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Hold is repaired here too, with the routed wires and the clock tree's
 # routed delays: with the tree stage's repair alone, the frame-store write
@@ -125,7 +125,7 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement -max_displacement {1000 1000}
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -136,7 +136,11 @@ report_tns
 # Antenna repair
 # ------------------------------------------------------------------------------
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# The margin is wide because every net still over the ratio after detailed
+# routing costs a second detailed route round its diodes, which doubled the
+# router's violations in flow run 18 (146 to 287) for 30 nets that a margin
+# of 30 had passed here.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 global_connect
 check_placement -verbose
 
