@@ -13,39 +13,6 @@ set rcx_rules   $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_
 array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # ------------------------------------------------------------------------------
-# Timing view of one corner
-# ------------------------------------------------------------------------------
-
-# A hand-off session loads only its own corner, so that its Liberty view
-# takes that corner's delays alone.
-if {[info exists ::env(HANDOFF_CORNER)]} {
-  set corner $::env(HANDOFF_CORNER)
-  array set stdcell_lib {
-    slow sg13g2_stdcell_slow_1p08V_125C   typ sg13g2_stdcell_typ_1p20V_25C   fast sg13g2_stdcell_fast_1p32V_m40C
-  }
-  array set io_lib {
-    slow sg13g2_io_slow_1p08V_3p0V_125C   typ sg13g2_io_typ_1p2V_3p3V_25C    fast sg13g2_io_fast_1p32V_3p6V_m40C
-  }
-  array set sram_libs [list slow $::env(ADDITIONAL_SLOW_LIBS) typ $::env(ADDITIONAL_TYP_LIBS) fast $::env(ADDITIONAL_FAST_LIBS)]
-
-  read_liberty $platform_dir/lib/$stdcell_lib($corner).lib
-  read_liberty $platform_dir/lib/$io_lib($corner).lib
-  foreach lib $sram_libs($corner) {
-    read_liberty $lib
-  }
-  read_db $results_dir/final.odb
-  read_constraints
-  set_propagated_clock [all_clocks]
-  read_spef $results_dir/final_$corner.spef
-
-  set handoff_dir $::env(HANDOFF_DIR)
-  file mkdir $handoff_dir
-  write_timing_model -library_name cfp_chip_$corner -cell_name cfp_chip $handoff_dir/cfp_chip_$corner.lib
-  file copy -force $results_dir/final_$corner.spef $handoff_dir/cfp_chip_$corner.spef
-  exit
-}
-
-# ------------------------------------------------------------------------------
 # Final database
 # ------------------------------------------------------------------------------
 
