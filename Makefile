@@ -20,7 +20,7 @@ STAMP_DIR          := $(abspath $(BUILD))/flow/stamps
 
 COMMON := flow/config.mk flow/setup.tcl $(SDC_FILE)
 
-.PHONY: all synth floorplan place image image_routed ci check pad_order clean FORCE
+.PHONY: all synth floorplan place image image_units image_routed ci check pad_order clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -90,6 +90,10 @@ place: $(REPORTS_DIR)/3_place_summary.txt
 image: $(RESULTS_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=3_place.odb IMAGE_FILE=$(REPORTS_DIR)/placed.png \
 	  $(OPENROAD) -gui -no_splash -exit flow/image.tcl
+
+image_units: $(RESULTS_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=3_place.odb IMAGE_FILE=$(REPORTS_DIR)/placed_units.png \
+	  $(OPENROAD) -gui -no_splash -exit flow/image_units.tcl
 
 image_routed: $(RESULTS_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=final.odb IMAGE_FILE=$(REPORTS_DIR)/routed.png \
