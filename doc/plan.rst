@@ -54,9 +54,11 @@ The kernel is T lines by 5 samples. The line buffers hold T - 1 previous
 lines, packed across ceil(26 (T - 1) / 32) two-port macros (2, 4 and 5 macros
 at 3, 5 and 7 taps).
 
-The plan sized the chip at about 31,000 cells with 5 taps. The trial
-synthesis gave the counts below (buffers and tie cells left out), so T is set
-to 3, the count nearest the plan. The chip then holds 9 macros. The design is
+A first estimate sized the chip at about 31,000 cells with 5 taps. The
+trial synthesis gave the counts below (buffers and tie cells left out), so T
+is set to 3, the count nearest that estimate. The planned size is the frozen
+netlist's count at 3 taps, 40,931 cells with pads and macros (synthesized
+netlist, as the sign-off command counts it). The chip then holds 9 macros. The design is
 verified at T = 3. The CORDIC stage was later rebuilt for timing (section 5),
 which brought the count at 3 taps to 38,256 logic cells (0.52 mm2). The core
 is rounded up to whole groups of 8 rows, so its utilization stays at or
