@@ -161,7 +161,7 @@ if len(color_map) == 1:
 # Every register that the global placement stage placed along a macro's pin
 # edge (macro_interface.txt) must still stand in that band after repair and
 # legalization, on the pin side and within the macro's width.
-BAND_UM = 40
+BAND_UM = 50
 interface_path = os.path.join(results_dir, "macro_interface.txt")
 check(os.path.exists(interface_path), f"{interface_path} is missing")
 bound = 0

@@ -13,22 +13,24 @@ set dbu   [$block getDbUnitsPerMicron]
 # Macro interface registers
 # ------------------------------------------------------------------------------
 
-# A register that takes a macro output straight into D, or that drives a
-# macro input from Q and no other macro, is placed by script in a band along
-# the macro's pin edge, under its pin. Left to the placer, 74 read registers
-# of the lowest frame-store row stood across the macro from its pins (flow
-# run 18), with read nets of up to 462 fF, the Metal4 crossings where the
-# router's shorts lay, and the latest arrivals of the core clock. A clock
-# gate that clocks only one macro's registers is placed in the band's middle.
-# The cells are fixed for global placement, which then builds the logic
-# round them, and freed again for legalization. The self-test registers are
-# shared by a group of macros and are left to the placer.
+# Every register that takes a macro output straight into D, the read
+# register and the self-test capture register alike, and every register
+# that drives a macro input from Q and no other macro, is placed by script
+# in a band along the macro's pin edge, under its pin. Left to the placer,
+# 74 read registers of the lowest frame-store row stood across the macro
+# from its pins (flow run 18), with read nets of up to 462 fF, the Metal4
+# crossings where the router's shorts lay, and the latest arrivals of the
+# core clock; and with the read registers bound, each lowest-row macro
+# still had all 64 of its self-test capture nets across it (flow run 20).
+# A clock gate that clocks only one macro's registers is placed in the
+# band's middle. The cells are fixed for global placement, which then builds
+# the logic round them, and freed again for legalization.
 set band_gap [expr {round(12 * $dbu)}]
-set band_rows 4
+set band_rows 6
 
 proc register_pin {inst name} {
   set master [[$inst getMaster] getName]
-  if {![regexp {^sg13g2_s?dfr} $master] || [string match *mbist* [$inst getName]]} {
+  if {![regexp {^sg13g2_s?dfr} $master]} {
     return ""
   }
   return [$inst findITerm $name]
@@ -56,10 +58,13 @@ proc macro_bound {macro} {
         lappend flops $inst
       }
     }
-    if {[llength $flops] == 1 && $macros == 1} {
+    set single [expr {[$iterm isOutputSignal] || [llength $flops] == 1}]
+    if {[llength $flops] > 0 && $single && $macros == 1} {
       set box [$iterm getBBox]
-      lappend bound [list [lindex $flops 0] [expr {([$box xMin] + [$box xMax]) / 2}] \
-                          [expr {([$box yMin] + [$box yMax]) / 2}]]
+      foreach flop $flops {
+        lappend bound [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] \
+                            [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
     }
   }
   return $bound
