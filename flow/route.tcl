@@ -67,6 +67,24 @@ detailed_placement -max_displacement {1000 1000}
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
+# Metal4 over the macros
+# ------------------------------------------------------------------------------
+
+# An SRAM's Metal4 is two thirds supply columns and obstructions, with gaps
+# of 3.3 um between them. The global router already counts it as closed,
+# but the detailed router ran signal wires down those gaps and jogged them
+# into the supply columns: 221 of flow run 20's 247 router violations were
+# such shorts in the top 27 um of the lowest frame-store row. Metal4 over
+# every macro is closed to the detailed router as well.
+set metal4 [[$db getTech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "BLOCK"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
