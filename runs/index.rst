@@ -29,10 +29,12 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 17    ``17_route.rst``             detailed route  -0.31 ns    n/a        -0.27 ns   338       146    2.58 mm2
 18    ``18_signoff.rst``           sign-off        -1.35 ns    -7.01 ns   -0.28 ns   338       287    2.62 mm2
 19    ``19_trials.rst``            global route    -0.25 ns    n/a        -0.30 ns   413       n/a    2.47 mm2
+20    ``20_signoff.rst``           sign-off        -0.66 ns    -4.17 ns   -0.50 ns   485       471    2.62 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
-Runs 07 to 19 are listed in the order they ran. Run 19's figures are those
-of its last tree trial at global route, with placement area. Run 17 stopped in its
+Runs 07 to 20 are listed in the order they ran. Run 19's figures are those
+of its last tree trial at global route, with placement area. Run 20's WNS,
+TNS and hold are sign-off's after extraction, like run 18's. Run 17 stopped in its
 antenna repair after detailed routing and run 18 repeated its route stage;
 run 18's WNS, TNS and hold are sign-off's, after extraction (setup at the
 slow corner, hold at the fast corner, functional mode). From run 13 on, WNS and hold
