@@ -54,9 +54,9 @@ The floorplan check lists the placed registers from the stage's
 ``macro_interface.txt`` and fails any register more than 40 um off its
 macro's pin edge. On run 18's placed database with this list it fails with
 275 registers off their band; on run 20's it passes with 468.
-``placed_units.png`` shows run 20's placement (the same as trial A's)
-coloured by unit: filter green, persistence yellow, color map cyan, input
-FIFO magenta, output FIFO red, self-test dark green, the rest grey.
+``placed_units.png`` shows run 22's placement coloured by unit: filter
+green, persistence yellow, color map cyan, input FIFO magenta, output FIFO
+red, self-test dark green, the rest grey. Trial A's placement is run 20's.
 
 3 Clock tree
 ============

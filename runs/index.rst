@@ -23,18 +23,24 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 13    ``13_clock_tree.rst``        clock tree      +0.04 ns    n/a        n/a        n/a       n/a    2.58 mm2
 14    ``14_global_route.rst``      global route    n/a         n/a        n/a        20,843    n/a    n/a
 08    ``08_placement.rst``         placement       -0.502 ns   -1.80 ns   -0.256 ns  n/a       n/a    n/a
-09    ``08_placement.rst``         placement       -9.918 ns   -445.42 ns -0.265 ns  n/a       n/a    n/a
+09    ``08_placement.rst``         placement       -9.918 ns   -445.4 ns  -0.265 ns  n/a       n/a    n/a
 15    ``15_global_route.rst``      global route    n/a         n/a        n/a        1,498     n/a    2.58 mm2
 16    ``16_route.rst``             detailed route  -0.26 ns    -1.98 ns   -1.23 ns   1,615     506    2.61 mm2
 17    ``17_route.rst``             detailed route  -0.31 ns    n/a        -0.27 ns   338       146    2.58 mm2
 18    ``18_signoff.rst``           sign-off        -1.35 ns    -7.01 ns   -0.28 ns   338       287    2.62 mm2
 19    ``19_trials.rst``            global route    -0.25 ns    n/a        -0.30 ns   413       n/a    2.47 mm2
 20    ``20_signoff.rst``           sign-off        -0.66 ns    -4.17 ns   -0.50 ns   485       471    2.62 mm2
+21    ``22_release.rst``           detailed route  n/a         n/a        n/a        n/a       n/a    n/a
+22    ``22_release.rst``           sign-off        -1.56 ns    -15.89 ns  -0.43 ns   423       298    2.61 mm2
+23    ``23_trials.rst``            detailed route  n/a         n/a        n/a        n/a       139    n/a
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
-Runs 07 to 20 are listed in the order they ran. Run 19's figures are those
-of its last tree trial at global route, with placement area. Run 20's WNS,
-TNS and hold are sign-off's after extraction, like run 18's. Run 17 stopped in its
+Runs 07 to 23 are listed in the order they ran. Run 19's figures are those
+of its last tree trial at global route, with placement area. Run 20's and
+run 22's WNS, TNS and hold are sign-off's after extraction, like run 18's.
+Run 21 was stopped in detailed routing and is described in run 22's
+record. Run 22 is release 1.0. Run 23's count is its local diode pass on
+run 22's database. Run 17 stopped in its
 antenna repair after detailed routing and run 18 repeated its route stage;
 run 18's WNS, TNS and hold are sign-off's, after extraction (setup at the
 slow corner, hold at the fast corner, functional mode). From run 13 on, WNS and hold
@@ -50,5 +56,6 @@ project's own layout checks on that database, and run 12 stopped in global
 routing with overflow left.
 
 Run 01 gives the floorplan's macros and cells at 3 taps. Run 03 used the
-5-tap netlist in the earlier 2,360 um core. ``placed.png`` shows run 16, with
-the cell density over the macros and the pad ring.
+5-tap netlist in the earlier 2,360 um core. ``placed.png``, ``placed_units.png``
+and ``routed.png`` show run 22, ``ir_vdd.png`` and ``ir_vss.png`` its static
+drop (red at the worst drop of each rail).
