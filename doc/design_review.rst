@@ -88,3 +88,56 @@ S4    A link error in frame B while frame A's tail    high      an error starts 
       is still in the pipeline misaligns or loses               position, which sends the tails of complete       complete frame A, and A is sent in full)
       A's remaining pixels                                      frames and suppresses the malformed one
 ====  ==============================================  ========  ================================================  ==============================================
+
+4 Findings from the layout records
+==================================
+
+The findings below were found by reading the records and pictures of flow
+run 18. Flow run 19 holds the placement and tree trials that decided the
+fixes, flow runs 20 and 22 ran ``make signoff`` (run 22 is release 1.0), and
+flow run 23 holds the diode-pass and ECO trials on run 22's database.
+
+====  ==============================================  ========  ================================================  ==============================================
+No.   Failing case                                    Severity  Fix                                               Covered by
+====  ==============================================  ========  ================================================  ==============================================
+C1    Core clock insertion 5.26 ns and skew 3.01 ns   high      clock gates move to their registers' centre;      ``flow/checks/clock_tree.py``: 4.30 / 1.84 ns
+      at the slow corner: the latest sinks are                  quadrants, gates that end early and leaves of     in run 20, 3.99 / 1.37 ns in run 22 (slow),
+      frame-store read registers on their gated                 spare flops alone get delay buffers up to the     still failing, now at spare flops on distant
+      read clock across their macro, the earliest               latest quadrant's median; the root stays at the   leaves; tree trials of run 19
+      a spare flop on a shallow leaf                            core centre (at the registers' centre of mass
+                                                                it raised the median by 0.26 ns)
+C2    74 read registers of the lowest frame-store     high      every register that takes a macro output into     floorplan check (``make check``, CI), which
+      row stood across the macro from its pins: 462             D (read and self-test capture registers), or      fails any listed register more than 50 um off
+      fF read nets, Metal4 crossings with the                   drives one macro's input from Q, is placed by     its pin edge (275 off on run 18's placement);
+      router's shorts, late read clocks                         script in a band along the pin edge under its     938 of 938 in their bands in run 22
+                                                                pin before global placement, with its own clock
+                                                                gates beside them
+C3    In shift the link and SPI trees reach their     high      open: the link tree takes about 4.4 ns from its   signoff ``slack`` and ``clocks`` in shift: hold
+      flops about 2.2 ns away from the core tree                clock mux to its registers, more than the core    -2.72 ns and port skew 2.32 ns in run 22;
+      (shift hold -2.22 ns, port skew 2.26 ns)                  clock's whole insertion, so no tap of the core    shift arrivals in run 19; ECO trial in run 23
+                                                                tree can feed the mux early enough; repairing
+                                                                the holds cost 4.3 ns of functional setup
+C4    Setup -1.35 ns on 14 persistence endpoints      high      open: with the bands and the levelled tree the    signoff ``slack``: -0.66 ns in run 20, -1.56
+      after extraction, +0.33 ns at placement                   worst path is 10.5 ns of logic through the        ns in run 22, whose launch and capture clocks
+                                                                frame-store word select, -0.10 ns with global-    differ by 0.28 ns
+                                                                route parasitics, so it needs a repair with the
+                                                                routed wires
+C5    The test_mode pad pin has 2.69 ns of slew,      medium    the scan stitch buffers test_mode in groups of    signoff ``electrical``: the pad pin is within
+      since repair runs under the functional case               eight as it does scan_en, and the placement       its limit in runs 20 and 22
+      analysis                                                  repair releases the pad pin's case as well as
+                                                                the port's
+C6    The antenna repair's second detailed route      medium    the global-route repair takes a ratio margin of   signoff ``routing`` and ``antenna`` in run 22
+      doubled the router's violations (146 to 287)              50 in place of 30; Metal4 over the macros is      (46 shorts, 1 antenna net); run 23 (159 to
+                                                                closed to the detailed router; the diode pass     139 violations with the local pass)
+                                                                after routing takes decap and fill out only
+                                                                round the gates it repairs
+C7    A placement density of 0.60 packs the logic     medium    a density of 0.40 was tried: the logic spread     placed pictures of flow run 19,
+      into dense blobs while the east strip and                 over the east strip and the clock's spread        ``runs/placed_units.png``
+      the south-west stay empty                                 narrowed, but global-route overflow rose from
+                                                                485 to 599 and setup at global route fell from
+                                                                -1.42 to -4.62 ns before repair, so 0.60 stays;
+                                                                the placement is pictured by unit
+C8    The ECO stage is not in ``make signoff``        medium    open: the ECO stays a target of its own, since    ``make eco`` trial in run 23
+                                                                its functional session's detailed route
+                                                                stopped with a connectivity error in run 23
+====  ==============================================  ========  ================================================  ==============================================
