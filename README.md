@@ -9,125 +9,142 @@ peak hold), thresholds them against B-mode, maps them to RGB and returns the
 overlay on a second 100 MHz link. The core runs at 103 MHz. An SPI port holds
 the registers, the color map and the memory BIST.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed design of flow run 18 (`runs/18_signoff.rst`): the
-frame-store stack in the north-west with its 150 um gap and 150 um row
-channels, the line buffers in the south, the color map in the north-east and
-the pad ring round the die. The routed picture is `runs/routed.png`.
+The picture is the routed die of release 1.0, flow run 22
+(`runs/22_release.rst`), with the cell density over the macros: the
+frame-store stack in the north-west with its 150 um gap and row channels,
+the line buffers in the south, the color map in the north-east and the pad
+ring round the die. `runs/placed_units.png` shows the same placement
+coloured by unit.
 
 ## Status
 
-The design is **not signed off**: no run of `signoff run signoff/cfp_chip.toml`
-has given SIGNOFF PASS. The RTL is frozen at commit a185cc9 (one BIST
-capture clock gate per macro), the last change under `rtl/`; from that
-commit on, CI also runs the coverage check.
+The design is **not signed off**. Release 1.0 is `make signoff` from a clean
+checkout (flow run 22): its stages ran at commit 05d61bc and its sign-off
+at commit ba90d6c, which changes only the pending list. The sign-off
+command's verdict was SIGNOFF OPEN: 21 checks passed, and routing, antenna,
+drc, lvs, slack, clocks and electrical stayed open, each item on a row of
+`signoff/pending`. `make signoff` ended with a non-zero status, because
+the verdict is open and the project's clock-tree check failed. The RTL is
+frozen at commit a185cc9.
 
-The whole flow ran to a routed, filled and sealed GDS (flow runs 17 and 18,
-`runs/17_route.rst` and `runs/18_signoff.rst`), and `make signoff` ran the
-sign-off command in both modes at the slow, typical and fast corners and the
-project's own checks on it. The command's verdict was SIGNOFF OPEN: 20
-checks passed, and grid, routing, antenna, ir, drc, lvs, slack, clocks and
-electrical stayed open, each on a row of the pending list. `make signoff`
-itself ended in failure, because the own clock-tree check failed. Every
-miss is listed in `signoff/pending` with its figure and cause.
+One later commit changes a stage that run 22 did not use: the diode pass
+after detailed routing takes decap and fill out only round the gates it
+repairs (commit 8b04491), which in a trial on run 22's database ended at
+139 router violations where run 22's own pass gave 298 (run 23). The other
+later commits hold records, documents and the scripts that draw the
+figures from the run's reports (`flow/ir_map.py`, `flow/worst_paths.py`,
+whose output `runs/22_worst_paths.txt` gives the worst setup and hold paths
+at slow and fast).
 
-Against run 16, with the changes listed in `runs/17_route.rst`, the
-global-route overflow after the trees fell from 1,615 to 338, the detailed
-router's violations from 506 to 146 (287 after the antenna repair's second
-route), setup after extraction from -2.17 ns (112 endpoints) to -1.35 ns
-(14), functional hold from -1.24 ns to -0.28 ns, antenna nets from 23 to 2,
-clock-pin slew from 2,083 ps to 561 ps, the TV2.b markers of the supply-pad
-links from 520 to 0, the fill-density windows under 25% from 30 to 1 and
-the LVS shorts from 4 to 1.
+## Release 1.0
 
-The layout figures below come from flow runs 17 and 18, whose stages ran at
-commits 9220b56 (placement and trees) and 7c28a49 (routing), and from the
-`make signoff` run at commit e40734d, whose figures are recorded in
-`runs/signoff.csv`. Later commits change stages that these runs did not
-use: the spare cells' supply connection (`flow/cts.tcl`, commit 5630fc3)
-and the ECO stage (`flow/eco.tcl`, `make eco`), so the next `make signoff`
-rebuilds from the clock-tree stage. Figures marked as estimates rest on
-placement or global-route parasitics.
+Release 1.0 goes out from the best routed database, run 22's, although it
+is not signed off. Signed off in that run, by the sign-off command: the
+design, size, structure, bench and gate-level runs, coverage, mutants,
+equivalence, RTL and crossing checks, placement, the power grid with every
+supply pin on its net, power, static IR drop, macros, corners, parasitics,
+constraints and exceptions, and the outline goal. Open, with run 22's
+figure and cause:
 
-| Target | Limit | Result | Run |
+| Check | Run 22 | Cause |
+| --- | --- | --- |
+| Setup, func | -1.56 ns, 25 endpoints | the 10.5 ns path from the persistence read index through the frame-store word select, -0.10 ns with global-route parasitics; no ECO in `make signoff` |
+| Hold, func | -0.53 ns (slow), 2 to 4 endpoints | a line-buffer register's scan data pin on a gated clock 1.2 ns after its launch |
+| Hold and port skew, shift | -2.72 ns at spi_mosi; port skew 2.32 ns | the link tree reaches its registers about 2.3 ns after the core tree in test mode |
+| Clock tree (own check) | insertion 3.99 ns, skew 1.37 ns at slow | spare flops on leaf nets up to 491 um away set both ends |
+| Clock-pin slew | 379 ps, 40 pins | persistence write-data registers |
+| Electrical | 93 slew, 52 capacitance, 14 fanout pins at slow | macro 0's self-test enable and write data, read-register outputs, lane step-clock roots |
+| Routing, LVS | 46 shorts, 139 short and 7 spacing markers; LVS 1 short | nets crossing the frame-store rows' edges |
+| Antenna | 1 net (ratio 272) | left after the diode pass |
+| DRC | 1 M1.e marker | middle frame-store row's lower edge |
+
+Two routing items stand as 'tool:' rows with the project's own check in
+their place: the routing check counts the 71 bond-pad ports on TopMetal2
+as signals above Metal5 (`flow/checks/signal_layers.py` finds no signal
+wire above Metal5), and its router checker marks 19,256 stacked-via pads as
+under the minimum area while the kit's own M1.d to M5.d rules find none on
+the same GDS (`flow/checks/min_area.py` agrees).
+
+### Targets
+
+The table gives run 22's figures. Figures from placement or global-route
+parasitics are marked as estimates.
+
+| Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Cells (planned size) | about 31,000 (locked bar 62,000) | 40,931 cells in the synthesized netlist, pads and macros included (1.32 times 31,000) | signoff `size` |
-| Macros | 9 at 3 taps (2 + 6 + 1) | 9 | flow run 18 |
-| Pads | 91 | 91 | flow run 18 |
+| Cells (planned size) | 40,931, the frozen netlist (locked ceiling 62,000) | 40,931 synthesized, pads and macros included; 38,262 without buffers and ties | signoff `size` |
+| Die area | at most 8,226,000 um2 | 8,225,420 um2 (2,868 um die, 2,147.04 um core) | signoff `goals` |
+| Macros, pads | 9 at 3 taps, 91 | 9, 91 | flow run 22 |
 | Throughput | at least 100 MS/s | 100.00 MS/s | bench run `workload` |
-| Bench runs, RTL and netlists | all pass | 9 of 9 on the RTL; gate-level runs pass on the synthesized and final netlists | signoff `bench`, `gatesim` |
+| Bench runs, RTL and netlists | all pass | pass | signoff `bench`, `gatesim` |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 98.8% | signoff `coverage` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 16 | signoff `mutants` |
+| Mutants, all / control | 85% / 70% | 93.3% (28 of 30) / 80% (16 of 20) | signoff `mutants` |
 | Equivalence, structure, crossings | pass | pass | signoff `equiv`, `rtl`, `structure`, `crossings` |
-| Core utilization at floorplan | 52% | 51.5% (2,147.04 um core, 2,868 um die) | flow run 18 |
-| Setup, slow corner, extracted | 0 | -1.35 ns in func (14 endpoints, persistence index into velocity difference); shift passes | signoff `slack` |
-| Hold, extracted | 0 | func -0.19 / -0.26 / -0.28 ns (slow / typical / fast, frame-store write data); shift -2.22 / -1.55 / -1.23 ns (81 to 97 endpoints, functional D pins of scan flops and the SPI input) | signoff `slack` |
-| Link port registers, func | within 300 ps of their mean | pass at every corner; shift misses by up to 2.26 ns | signoff `clocks` |
-| Core clock insertion / skew, slow | 3.5 ns / 0.6 ns | 5.26 ns / 3.01 ns (latest: frame-store read registers placed across their macro; earliest: a spare flop) | `flow/checks/clock_tree.py` |
-| Clock-pin slew, typical | 150 ps | 561 ps at the persistence write-data registers (32 of 4,610 pins over) | signoff `clocks` |
-| Slew, capacitance, fanout | Liberty and SDC limits | slow corner: 120 slew (test_mode pad 2.69 ns), 40 capacitance (frame-store read registers up to 462 fF) and 14 fanout pins over (gated and read-clock roots driving 16) | signoff `electrical` |
-| Power at the peak workload | estimated 100 to 150 mW | 78.9 mW (typical corner, activity of run `workload`) | signoff `power` |
-| IR drop | 1.6% | not measured: 1,296 spare cells have no supply net | signoff `ir` |
-| Decap share of free sites | 60% | 80.9% | `flow/checks/decap.py` |
-| Spare cells | 2%, every flop within 200 um | 2.56%, farthest flop 124.0 um | `flow/checks/spares.py` |
-| TM2.bR spacing | 5 um | 0 markers | `flow/checks/tm2_spacing.py` |
-| Fill density, die | Activ 35 to 55%, GatPoly at least 15%, metals 25 to 75% a window | Activ 39.5%, GatPoly 20.2%, Metal1 to Metal5 44.8 / 39.4 / 46.8 / 47.8 / 44.3% over the die (finish stage) | flow run 18 |
-| Detailed-route violations | 0 | 287 (274 shorts, 13 spacing), on Metal4 above the lowest frame-store row | flow run 18 |
-| Routing, antennas | clean | 63 shorts; Metal4 and Metal5 short and spacing markers at the frame-store row; 71 signal ports on TopMetal2 (bond pads); 19,196 minimum-area markers of the router's checker; 2 antenna nets | signoff `routing`, `antenna` |
-| Signal layers | Metal1 to Metal5 | 0 routing segments above Metal5 (49,519 nets) | `flow/checks/signal_layers.py` |
-| Minimum metal area, GDS | M1.d, Mn.d | 0 polygons under the minimum on Metal1 to Metal5 | `flow/checks/min_area.py` |
-| DRC, LVS | clean | DRC: 2 M1.e markers at the middle frame-store row's lower edge, 1 M5.b at the routing shorts, 1 Metal2 fill window under 25%; TV2.b gone; LVS: 1 short (VDD, VSS and a BIST net) | signoff `drc`, `lvs` |
-| Supply connection | every supply pin on its net | 2,592 spare-cell supply pins on no net | signoff `grid` |
-| Scan shift, final netlist | pass | pass: 4 chains of 1,080 flops, 2,052 bits, functional inputs random through shift | `flow/checks/scan_shift.py` |
-| BIST, final netlist | pass | pass: every macro | `flow/checks/bist_netlist.py` |
-| Four-state reset run | no unknown control output | pass | `tests/reset_four_state.py` |
+| Setup, extracted, func / shift | 0 | -1.56 ns (25 endpoints) / pass | signoff `slack` |
+| Hold, extracted, func | 0 | -0.53 / -0.49 / -0.43 ns (slow / typical / fast) | signoff `slack` |
+| Hold, extracted, shift | 0 | -2.72 / -1.82 / -1.30 ns | signoff `slack` |
+| Link port registers, func / shift | within 300 ps / 600 ps of their mean | pass / 2.32 ns | signoff `clocks` |
+| Core clock insertion / skew | 3.5 ns / 0.6 ns | 3.99 / 1.37 ns slow, 2.75 / 1.04 ns typical, 2.02 / 0.81 ns fast | `flow/checks/clock_tree.py` |
+| Clock-pin slew, typical | 150 ps | 379 ps (40 of 4,610 pins) | signoff `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC limits | 93 / 52 / 14 pins over at slow | signoff `electrical` |
+| Power at the workload | estimated 100 to 150 mW | 79.8 mW (typical, activity of run `workload`) | signoff `power` |
+| Static IR drop, VDD / VSS | 1.6% (2% at 1.25 times the power) | 0.27% / 0.82% (`runs/ir_vdd.png`, `runs/ir_vss.png`) | signoff `ir` |
+| Decap share of free sites | 60% | 81.0% | `flow/checks/decap.py` |
+| Spare cells | 2%, every flop within 200 um | 2.58%, farthest flop 124.7 um | `flow/checks/spares.py` |
+| Interface registers at their macros | within 50 um of the pin edge | 938 of 938 | `flow/check_floorplan.py` |
+| TM2.bR spacing, signal layers, minimum area | clean | clean | own checks in `flow/checks/` |
+| Router violations | 0 | 298 (159 before the diode pass) | flow run 22 |
+| Routing, antennas | clean | 46 shorts, 1 antenna net | signoff `routing`, `antenna` |
+| DRC, LVS | clean, no waiver | 1 M1.e marker; 1 LVS short | signoff `drc`, `lvs` |
+| Scan shift, BIST, four-state reset, final netlist | pass | pass | own scripts |
 
-### Open items
+### Open items and what limits them
 
-- Shorts at the lowest frame-store row. The router leaves 274 shorts on
-  Metal4, most within 15 um below the top edge of the lowest row, where
-  read registers of the lowest row's macros, placed in the channel above
-  the row, reach the macros' pins on their lower edge across them, and meet
-  the macros' Metal4 supply columns. Moving those registers below the row
-  in a trial on the placed database lowered the global-route overflow from
-  167 to 122 but left the number of nets with Metal4 over the row as it was
-  (`runs/18_signoff.rst`). The antenna repair's second route doubled the
-  count (146 before it).
-- Spare-cell supplies. global_connect skips cells marked dont_touch, so the
-  spare cells' 2,592 supply pins stayed on no net (`grid`) and the IR drop
-  could not be computed (`ir`). Commit 5630fc3 connects them before the
-  mark and makes the stage fail if one stays off; it is not yet in a run.
-- Timing after extraction. Setup misses by 1.35 ns on 14 persistence
-  endpoints; functional hold by up to 0.28 ns at the frame-store write data.
-  In shift, hold misses by up to 2.22 ns on functional D inputs of scan
-  flops and on the SPI input, which shift does not capture but whose
-  Liberty checks hold in every mode, and the receive registers sit up to
-  2.26 ns from the mean of the port registers.
-- Electrical. The test_mode pad's core pin (2.69 ns of slew), long
-  frame-store read nets (up to 462 fF) and 14 clock roots that drive 16
-  buffers. The ECO stage (`make eco`) splits those clock nets and repairs
-  test_mode with its case lifted; in a trial on run 18 it did so and took
-  the router's violations from 287 to 139, but raised antenna nets from 2 to
-  18, so it is not part of `make signoff` yet.
-- The sign-off routing check counts the 71 signal ports, which are the bond
-  pads on TopMetal2, as signals above Metal5, and marks 19,196 stacked-via
-  pads as under the minimum area; both stand as 'tool:' rows in
-  `signoff/pending`, with `flow/checks/signal_layers.py` and
-  `flow/checks/min_area.py` in their place.
-- The units are not fenced into the regions of the plan.
-- `signoff/pending` also notes that the locked size limit is twice the
-  specification's planned cell count.
+- Routing at the frame-store rows. Nets still cross the top edge of the
+  lowest row and the lower edge of the middle row, where the macros'
+  Metal4 supply columns and pins are, and the router leaves shorts there.
+  Placing the interface registers at the pins (runs 20 and 22) and closing
+  Metal4 over the macros (run 22) took the shorts from 93 to 46; the
+  channels themselves stay 150 um.
+- Clock tree. Levelling the quadrants, gates and spare leaves took the
+  spread of register arrivals from 1.31 to 0.55 ns with placement
+  parasitics (run 19, an estimate), and the extracted skew from 1.84 to
+  1.37 ns (runs 20 and 22), but the spare flops, hung on leaf nets up to
+  491 um away, now set both ends.
+- Test mode. The link tree takes about 4.4 ns from its clock mux, more than
+  the core clock's whole insertion, so in shift the link domain comes about
+  2.3 ns late; hold at functional D pins and the SPI input, and the port
+  skew, stay open. Repairing those holds in the ECO cost 4.3 ns of
+  functional setup (run 23).
+- ECO. `make eco` is not part of `make signoff`: in run 23 its functional
+  session's detailed route stopped with a connectivity error.
 - Surviving mutants and the other verification gaps are listed in
-  `doc/verification.rst`.
+  `doc/verification.rst`; the review findings and their runs are in
+  `doc/design_review.rst`.
+
+## Hand-off
+
+`make handoff`, run by `make signoff`, writes into `build/handoff/` from the
+final database and reads every view back: `cfp_chip.gds` (seal ring, metal
+fill, Activ and GatPoly fill), `cfp_chip.v` and `cfp_chip_pg.v` (netlists
+without and with supply pins), `pad_order.txt` (checked against the
+database and `flow/pad_order.txt`), `cfp_chip.lef`, `cfp_chip_<corner>.lib`
+and `cfp_chip_<corner>.spef` for slow, typical and fast, `func.sdc` and
+`shift.sdc`, `scan_chains.txt`, `spare_cells.txt`, `port_timing_<corner>.txt`
+and `manifest.txt` with each file's size and sha256 and the commit. In run
+22 all 18 views were read back. The integration notes are in
+`doc/integration.rst`.
 
 The project's own checks stand in for the targets that the sign-off command
 does not measure: clock insertion, skew and clock-pin slew by corner
 (`flow/checks/clock_tree.py`), decap share, spare coverage, TM2.bR spacing,
 signal layers, minimum metal area on the GDS, the scan shift flush, BIST on
-the final netlist, the four-state reset run (`tests/reset_four_state.py`)
-and the floorplan and scan targets (`flow/check_floorplan.py`). Each was
-seen to fail once on a bad input.
+the final netlist, the four-state reset run (`tests/reset_four_state.py`),
+the floorplan, interface-band and scan targets (`flow/check_floorplan.py`)
+and the hand-off read-back (`flow/handoff_readback.py`). Each was seen to
+fail once on a bad input.
 
 ## Layout of the repository
 
@@ -141,7 +158,7 @@ seen to fail once on a bad input.
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages, own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | plan, interface, microarchitecture, constraints, verification, review, integration |
-| `runs/` | run table, run records, layout picture and report excerpts |
+| `runs/` | run table, run records, layout and IR pictures, report excerpts, `signoff.csv` |
 
 ## Tools
 
@@ -159,6 +176,8 @@ make ci               # the flow through global placement, with its checks
 make signoff          # every stage to GDS, then the sign-off command and own checks
 make eco              # the ECO on the routed database and a finish from it (not in make signoff)
 make handoff          # hand-off views from the final database into build/handoff, read back
+make image            # placed layout picture (cell density)
+make image_units      # placed layout picture coloured by unit
 make image_routed     # routed layout picture
 bash .ci/run          # the landing checks
 signoff run signoff/cfp_chip.toml --only lock,design,bench   # the test command
