@@ -103,8 +103,8 @@ No.   Failing case                                    Severity  Fix             
 C1    Core clock insertion 5.26 ns and skew 3.01 ns   high      clock gates move to their registers' centre;      ``flow/checks/clock_tree.py``: 4.30 / 1.84 ns
       at the slow corner: the latest sinks are                  quadrants, gates that end early and leaves of     in run 20, 3.99 / 1.37 ns in run 22 (slow),
       frame-store read registers on their gated                 spare flops alone get delay buffers up to the     still failing, now at spare flops on distant
-      read clock across their macro, the earliest               latest quadrant's median; the root stays at the   leaves; tree trials of run 19
-      a spare flop on a shallow leaf                            core centre (at the registers' centre of mass
+      read clock across their macro, the earliest               latest quadrant's median; the root stays at the   leaves; tree trials of run 19 and the
+      a spare flop on a shallow leaf                            core centre (at the registers' centre of mass     trials of run 24
                                                                 it raised the median by 0.26 ns)
 C2    74 read registers of the lowest frame-store     high      every register that takes a macro output into     floorplan check (``make check``, CI), which
       row stood across the macro from its pins: 462             D (read and self-test capture registers), or      fails any listed register more than 50 um off

@@ -112,7 +112,9 @@ parasitics are marked as estimates.
   spread of register arrivals from 1.31 to 0.55 ns with placement
   parasitics (run 19, an estimate), and the extracted skew from 1.84 to
   1.37 ns (runs 20 and 22), but the spare flops, hung on leaf nets up to
-  491 um away, now set both ends.
+  491 um away, now set both ends. Read with global-route parasitics, run
+  22's quadrants are still up to 0.7 ns apart, so the levelling must read
+  the route stage's own router; the trials of run 24 did not get there.
 - Test mode. The link tree takes about 4.4 ns from its clock mux, more than
   the core clock's whole insertion, so in shift the link domain comes about
   2.3 ns late; hold at functional D pins and the SPI input, and the port
