@@ -137,7 +137,10 @@ C7    A placement density of 0.60 packs the logic     medium    a density of 0.4
                                                                 485 to 599 and setup at global route fell from
                                                                 -1.42 to -4.62 ns before repair, so 0.60 stays;
                                                                 the placement is pictured by unit
-C8    The ECO stage is not in ``make signoff``        medium    open: the ECO stays a target of its own, since    ``make eco`` trial in run 23
-                                                                its functional session's detailed route
-                                                                stopped with a connectivity error in run 23
+C8    The ECO stage is not in ``make signoff``        medium    open: on run 22's database the ECO halved the     ECO trials in runs 23 and 25
+                                                                router's violations and closed most hold and
+                                                                fanout misses, but split a link clock net
+                                                                (port skew 0.53 ns) and left 11 antenna nets;
+                                                                its shift D-pin variant broke the detailed
+                                                                route
 ====  ==============================================  ========  ================================================  ==============================================

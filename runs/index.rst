@@ -34,14 +34,16 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 22    ``22_release.rst``           sign-off        -1.56 ns    -15.89 ns  -0.43 ns   423       298    2.61 mm2
 23    ``23_trials.rst``            detailed route  n/a         n/a        n/a        n/a       139    n/a
 24    ``24_trials.rst``            clock tree      n/a         n/a        n/a        n/a       n/a    n/a
+25    ``25_eco.rst``               ECO             -1.42 ns    -21.01 ns  -0.09 ns   n/a       138    2.62 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
-Runs 07 to 24 are listed in the order they ran. Run 19's figures are those
+Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
 of its last tree trial at global route, with placement area. Run 20's and
 run 22's WNS, TNS and hold are sign-off's after extraction, like run 18's.
 Run 21 was stopped in detailed routing and is described in run 22's
 record. Run 22 is release 1.0. Run 23's count is its local diode pass on
-run 22's database, and run 24 rebuilt run 22's tree stage. Run 17 stopped in its
+run 22's database, run 24 rebuilt run 22's tree stage, and run 25 ran the
+ECO on run 22's routed database (sign-off's slack checks only). Run 17 stopped in its
 antenna repair after detailed routing and run 18 repeated its route stage;
 run 18's WNS, TNS and hold are sign-off's, after extraction (setup at the
 slow corner, hold at the fast corner, functional mode). From run 13 on, WNS and hold

@@ -120,8 +120,13 @@ parasitics are marked as estimates.
   2.3 ns late; hold at functional D pins and the SPI input, and the port
   skew, stay open. Repairing those holds in the ECO cost 4.3 ns of
   functional setup (run 23).
-- ECO. `make eco` is not part of `make signoff`: in run 23 its functional
-  session's detailed route stopped with a connectivity error.
+- ECO. `make eco` is not part of `make signoff`. Run on release 1.0's
+  routed database (run 25), it took the router's violations from 298 to
+  138, functional hold from -0.53 ns to -0.09 ns, shift hold from -2.72 to
+  -2.28 ns and the fanout misses from 14 to 0, but it split a link clock
+  net, which put a transmit register 0.53 ns off the link port registers'
+  mean (0.5 ns allowed), and left 11 antenna nets. A variant that also
+  repaired shift hold at D pins broke the detailed route (run 23).
 - Surviving mutants and the other verification gaps are listed in
   `doc/verification.rst`; the review findings and their runs are in
   `doc/design_review.rst`.
