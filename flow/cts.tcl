@@ -338,25 +338,116 @@ foreach quadrant {0 1 2 3} {
   }
 }
 
+# Clock wires keep off the macros. A vertical wire across a frame-store
+# macro, where Metal4 is closed to signals, went round it: in flow run 22 the
+# west branch net, drawn straight over two macros from a branch buffer in
+# the channel, came to 0.75 pF and 1.2 ns, which placement parasitics did
+# not show, and the west quadrants ended 0.8 ns after the east ones. Each
+# branch buffer therefore stands in a column that no macro crosses between
+# its taps, and a tap away from that column is fed through a corner buffer
+# on the tap's own row, so that every wire of the H-tree is straight and
+# clear of the macros.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# The x nearest to x at which a vertical wire from y1 to y2 keeps 10 um
+# off every macro.
+proc clear_column {x y1 y2} {
+  global macro_boxes core
+  set margin [um 10]
+  set low  [expr {min($y1, $y2)}]
+  set high [expr {max($y1, $y2)}]
+  set spans {}
+  foreach box $macro_boxes {
+    lassign $box x1 b1 x2 b2
+    if {$b2 + $margin > $low && $b1 - $margin < $high} {
+      lappend spans [list [expr {$x1 - $margin}] [expr {$x2 + $margin}]]
+    }
+  }
+  set candidates [list $x]
+  foreach span $spans {
+    lappend candidates [expr {[lindex $span 0] - [um 1]}] [expr {[lindex $span 1] + [um 1]}]
+  }
+  set best {}
+  foreach candidate $candidates {
+    if {$candidate < [$core xMin] + [um 20] || $candidate > [$core xMax] - [um 20]} {
+      continue
+    }
+    set blocked 0
+    foreach span $spans {
+      if {$candidate > [lindex $span 0] && $candidate < [lindex $span 1]} {
+        set blocked 1
+      }
+    }
+    if {!$blocked && ($best == {} || abs($candidate - $x) < abs($best - $x))} {
+      set best $candidate
+    }
+  }
+  if {$best == {}} {
+    error "no column clear of the macros between [expr {$low / 1000.0}] and [expr {$high / 1000.0}] um"
+  }
+  return $best
+}
+
+# Whether a horizontal wire at y from x1 to x2 keeps 10 um off every macro.
+proc clear_row {y x1 x2} {
+  global macro_boxes
+  set margin [um 10]
+  foreach box $macro_boxes {
+    lassign $box b1 y1 b2 y2
+    if {$y > $y1 - $margin && $y < $y2 + $margin &&
+        max($x1, $x2) > $b1 - $margin && min($x1, $x2) < $b2 + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set branch_nets {}
 foreach side {west east} quadrants {{0 2} {1 3}} {
   lassign $quadrants lower upper
   set branch_x [expr {([lindex $tap_point($lower) 0] + [lindex $tap_point($upper) 0]) / 2}]
+  set branch_x [clear_column $branch_x [lindex $tap_point($lower) 1] [lindex $tap_point($upper) 1]]
   lassign [free_point $branch_x $root_y] x y
+  if {![clear_row $root_y $root_x $x]} {
+    puts "note: the wire from the root to the $side branch crosses a macro"
+  }
   set branch [place_cell $block $trunk_master core_clock_branch_buffer_$side $x $y]
   [$branch findITerm A] connect $root_net
   set branch_net($side) [odb::dbNet_create $block core_clock_branch_$side]
   [$branch findITerm X] connect $branch_net($side)
   lappend clock_rule_nets $branch_net($side)
+  puts [format "%s branch at %.1f %.1f um" $side [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   foreach quadrant $quadrants {
     set tap_side($quadrant) $side
+    set quadrant_feed($quadrant) $branch_net($side)
+    lassign $tap_point($quadrant) tap_x tap_y
+    if {abs($tap_x - $x) <= [um 50]} {
+      continue
+    }
+    if {![clear_row $tap_y $x $tap_x]} {
+      puts "note: the wire from the $side branch to tap $quadrant crosses a macro"
+    }
+    lassign [free_point $x $tap_y] corner_x corner_y
+    set corner [place_cell $block $trunk_master core_clock_corner_buffer_$quadrant $corner_x $corner_y]
+    [$corner findITerm A] connect $branch_net($side)
+    set quadrant_feed($quadrant) [odb::dbNet_create $block core_clock_corner_$quadrant]
+    [$corner findITerm X] connect $quadrant_feed($quadrant)
+    lappend clock_rule_nets $quadrant_feed($quadrant)
+    puts [format "tap %d fed through a corner buffer at %.1f %.1f um" $quadrant \
+      [expr {$corner_x / double($dbu)}] [expr {$corner_y / double($dbu)}]]
   }
 }
 
 set tap_nets {}
 foreach quadrant {0 1 2 3} {
   set tap [place_cell $block $trunk_master core_clock_tap_buffer_$quadrant {*}$tap_point($quadrant)]
-  [$tap findITerm A] connect $branch_net($tap_side($quadrant))
+  [$tap findITerm A] connect $quadrant_feed($quadrant)
   set tap_net [odb::dbNet_create $block core_clock_tap_$quadrant]
   [$tap findITerm X] connect $tap_net
   lappend clock_rule_nets $tap_net
@@ -367,7 +458,7 @@ foreach quadrant {0 1 2 3} {
   # It is fed from the branch, because the tree builder would take a buffer
   # on the tap net for a sink.
   set gate_buffer [place_cell $block $trunk_master core_clock_gate_buffer_$quadrant {*}$tap_point($quadrant)]
-  [$gate_buffer findITerm A] connect $branch_net($tap_side($quadrant))
+  [$gate_buffer findITerm A] connect $quadrant_feed($quadrant)
   set gate_net($quadrant) [odb::dbNet_create $block core_clock_gates_$quadrant]
   [$gate_buffer findITerm X] connect $gate_net($quadrant)
   lappend clock_rule_nets $gate_net($quadrant)
@@ -765,7 +856,7 @@ foreach quadrant [dict keys $quadrant_median] {
   if {$count == 0} {
     continue
   }
-  set feed $branch_net($tap_side($quadrant))
+  set feed $quadrant_feed($quadrant)
   set heads {}
   foreach name [list core_clock_gate_buffer_$quadrant core_clock_delay_${quadrant}_buffer_0 core_clock_tap_buffer_$quadrant] {
     set inst [$block findInst $name]
