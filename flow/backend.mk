@@ -51,7 +51,7 @@ export KLAYOUT     ?= klayout
 
 $(eval $(call stage,3_1_scan_stitch,scan_stitch,3_1_global_place,$(R)/3_1_global_place.odb,$(R)/3_1_scan_stitch.odb))
 $(eval $(call stage,4_cts,cts,3_3_detail_place,$(R)/3_place.odb,$(R)/4_cts.odb,flow/cts_link.tcl))
-$(eval $(call stage,5_route,route,4_cts,$(R)/4_cts.odb,$(R)/5_route.odb))
+$(eval $(call stage,5_route,route,4_cts,$(R)/4_cts.odb,$(R)/5_route.odb,flow/antenna_local.tcl))
 $(eval $(call stage,6_finish,finish,5_route,$(R)/5_route.odb,$(R)/final.odb))
 
 # Global route alone, to judge a change before the long detailed route.

@@ -1,0 +1,77 @@
+# ==============================================================================
+# antenna_local.tcl
+# Diodes after detailed routing, with decap and fill opened only round them
+# ==============================================================================
+
+# Sourced by the routing stage and the ECO stage after their detailed route.
+#
+# Nets still over the antenna ratio after routing get diodes, and the router
+# repairs the wiring round them. Decap and fill leave no room for a diode,
+# so they come out within 8 um of each gate on those nets and go back after.
+# Taking all of them out made the router start its first passes again over
+# the whole die: 159 violations became 298 in flow run 22, against 139 with
+# the local holes on the same database (flow run 23).
+#
+# prefix names the reports: PREFIX_antenna_first.rpt before the pass,
+# PREFIX_antenna.rpt after it, and PREFIX_drc.rpt from the router.
+proc repair_antennas_locally {prefix} {
+  global reports_dir
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+
+  set antenna_report $reports_dir/${prefix}_antenna_first.rpt
+  set violations [check_antennas -report_file $antenna_report]
+  puts "antenna nets after the detailed route: $violations"
+  if {$violations > 0} {
+    set holes {}
+    set window [expr {8 * $dbu}]
+    set report [open $antenna_report]
+    while {[gets $report line] >= 0} {
+      if {![regexp {^Net: (\S+)} $line -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net == "NULL"} {
+        error "antenna report names an unknown net $name"
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set box [[$iterm getInst] getBBox]
+          lappend holes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+                              [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+        }
+      }
+    }
+    close $report
+    if {[llength $holes] == 0} {
+      error "antenna report $antenna_report lists $violations nets but no gate was read from it"
+    }
+
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match DECAP_* [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach hole $holes {
+        lassign $hole x1 y1 x2 y2
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          odb::dbInst_destroy $inst
+          incr removed
+          break
+        }
+      }
+    }
+    puts "antenna repair: [llength $holes] gates, $removed decap and fill cells taken out"
+
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route \
+      -output_drc $reports_dir/${prefix}_drc.rpt \
+      -droute_end_iter $::env(ROUTE_END_ITERATION) \
+      -verbose 1
+  }
+  return [check_antennas -report_file $reports_dir/${prefix}_antenna.rpt]
+}
