@@ -151,6 +151,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# The flow leaves scan_en free, so scan data paths are timed against the
+# functional clocks as well (the SPI scan path misses by 0.7 ns that way).
+# The gate before detailed routing reads functional timing, with scan_en
+# held low as sign-off's functional mode holds it. It is read here, ahead of
+# the antenna repair, whose jumpers can leave no global routes to estimate
+# from (EST-0005 in flow run 26).
+set_case_analysis 0 [get_pins u_pad_scan_en/p2c]
+set worst [sta::worst_slack -max]
+puts [format "setup slack with scan_en low: %.3f ns" $worst]
+
 # ------------------------------------------------------------------------------
 # Antenna repair
 # ------------------------------------------------------------------------------
@@ -162,10 +172,6 @@ report_tns
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
 save_design 5_1_grt.odb
 
 if {$::env(ROUTE_GLOBAL_ONLY)} {
@@ -178,15 +184,7 @@ if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
   error "global route overflow $overflow is over $::env(ROUTE_MAX_OVERFLOW)"
 }
 
-# The flow leaves scan_en free, so scan data paths are timed against the
-# functional clocks as well (the SPI scan path misses by 0.7 ns that way).
-# The gate reads functional timing, with scan_en held low as sign-off's
-# functional mode holds it.
-set_case_analysis 0 [get_pins u_pad_scan_en/p2c]
-
 set setup_floor [expr {-1.0 * $::env(ROUTE_SETUP_FLOOR)}]
-set worst [sta::worst_slack -max]
-puts [format "setup slack with scan_en low: %.3f ns" $worst]
 if {$worst < $setup_floor} {
   error [format "setup slack %.3f ns at global route is below %.3f ns" $worst $setup_floor]
 }
