@@ -172,6 +172,20 @@ puts [format "setup slack with scan_en low: %.3f ns" $worst]
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 global_connect
 check_placement -verbose
+
+# The antenna repair routes the nets that it changes again without
+# -allow_congestion, which marks the guides as congested wherever overflow
+# is left, and the detailed router then refuses them (DRT-0352 in flow run
+# 26). The whole design is routed globally once more, as above; nets that
+# this route takes over the antenna ratio go to the diode pass after
+# detailed routing.
+tee -variable route_log {
+  global_route -use_cugr -allow_congestion -verbose
+}
+if {![regexp {Total wire overflow:\s+(\d+)} $route_log -> overflow]} {
+  error "no overflow figure in the last global route's output"
+}
+puts "global route overflow after the antenna repair: $overflow"
 save_design 5_1_grt.odb
 
 if {$::env(ROUTE_GLOBAL_ONLY)} {
