@@ -155,8 +155,8 @@ report_tns
 # functional clocks as well (the SPI scan path misses by 0.7 ns that way).
 # The gate before detailed routing reads functional timing, with scan_en
 # held low as sign-off's functional mode holds it. It is read here, ahead of
-# the antenna repair, whose jumpers can leave no global routes to estimate
-# from (EST-0005 in flow run 26).
+# the antenna repair, after which flow run 26 found no global routes to
+# estimate from (EST-0005), the repair having marked its guides congested.
 set_case_analysis 0 [get_pins u_pad_scan_en/p2c]
 set worst [sta::worst_slack -max]
 puts [format "setup slack with scan_en low: %.3f ns" $worst]
@@ -169,23 +169,28 @@ puts [format "setup slack with scan_en low: %.3f ns" $worst]
 # routing costs a second detailed route round its diodes, which doubled the
 # router's violations in flow run 18 (146 to 287) for 30 nets that a margin
 # of 30 had passed here.
+#
+# The repair routes the nets that it changes again, and without congestion
+# allowed it marks their guides as congested wherever overflow is left,
+# which the detailed router then refuses (DRT-0352 in flow run 26). A second
+# CUGR route after the repair, in the same session, read 11,051 units of
+# overflow against 368 before it, so congestion is allowed for the repair
+# instead, as for every global route of this stage.
+grt::set_allow_congestion 1
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 global_connect
 check_placement -verbose
-
-# The antenna repair routes the nets that it changes again without
-# -allow_congestion, which marks the guides as congested wherever overflow
-# is left, and the detailed router then refuses them (DRT-0352 in flow run
-# 26). The whole design is routed globally once more, as above; nets that
-# this route takes over the antenna ratio go to the diode pass after
-# detailed routing.
-tee -variable route_log {
-  global_route -use_cugr -allow_congestion -verbose
+set congested 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide isCongested]} {
+      incr congested
+    }
+  }
 }
-if {![regexp {Total wire overflow:\s+(\d+)} $route_log -> overflow]} {
-  error "no overflow figure in the last global route's output"
+if {$congested > 0} {
+  error "$congested global-route guides are marked congested after the antenna repair"
 }
-puts "global route overflow after the antenna repair: $overflow"
 save_design 5_1_grt.odb
 
 if {$::env(ROUTE_GLOBAL_ONLY)} {
