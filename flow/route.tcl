@@ -170,26 +170,47 @@ puts [format "setup slack with scan_en low: %.3f ns" $worst]
 # router's violations in flow run 18 (146 to 287) for 30 nets that a margin
 # of 30 had passed here.
 #
-# The repair routes the nets that it changes again, and without congestion
-# allowed it marks their guides as congested wherever overflow is left,
-# which the detailed router then refuses (DRT-0352 in flow run 26). A second
-# CUGR route after the repair, in the same session, read 11,051 units of
-# overflow against 368 before it, so congestion is allowed for the repair
-# instead, as for every global route of this stage.
-grt::set_allow_congestion 1
+# The repair routes the nets that it changes again, and marks their guides
+# as congested wherever overflow is left, which the detailed router then
+# refuses (DRT-0352 in flow run 26; grt::set_allow_congestion before the
+# repair still left 16,968 guides marked). A second CUGR route in the same
+# session read 11,051 units of overflow against 368. The nets with marked
+# guides are therefore routed again incrementally with congestion allowed,
+# which saves their guides unmarked: each is touched by reconnecting one of
+# its pins inside an incremental route.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 global_connect
 check_placement -verbose
-set congested 0
-foreach net [$block getNets] {
-  foreach guide [$net getGuides] {
-    if {[$guide isCongested]} {
-      incr congested
+
+proc congested_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend nets $net
+        break
+      }
     }
   }
+  return $nets
 }
-if {$congested > 0} {
-  error "$congested global-route guides are marked congested after the antenna repair"
+set marked [congested_nets]
+puts "nets with guides marked congested after the antenna repair: [llength $marked]"
+if {[llength $marked] > 0} {
+  global_route -start_incremental
+  foreach net $marked {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm == ""} {
+      error "net [$net getName] has congested guides and no instance pin"
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+  set marked [congested_nets]
+  if {[llength $marked] > 0} {
+    error "[llength $marked] nets still have guides marked congested"
+  }
 }
 save_design 5_1_grt.odb
 
