@@ -203,8 +203,13 @@ if {[llength $marked] > 0} {
     if {$iterm == ""} {
       error "net [$net getName] has congested guides and no instance pin"
     }
+    # Spare cells are dont_touch, which refuses the reconnection.
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $kept
   }
   global_route -end_incremental -allow_congestion
   set marked [congested_nets]
