@@ -52,7 +52,6 @@ export KLAYOUT     ?= klayout
 $(eval $(call stage,3_1_scan_stitch,scan_stitch,3_1_global_place,$(R)/3_1_global_place.odb,$(R)/3_1_scan_stitch.odb))
 $(eval $(call stage,4_cts,cts,3_3_detail_place,$(R)/3_place.odb,$(R)/4_cts.odb,flow/cts_link.tcl))
 $(eval $(call stage,5_route,route,4_cts,$(R)/4_cts.odb,$(R)/5_route.odb,flow/antenna_local.tcl))
-$(eval $(call stage,6_finish,finish,5_route,$(R)/5_route.odb,$(R)/final.odb))
 
 # Global route alone, to judge a change before the long detailed route.
 $(R)/5_1_grt.odb: $(STAMP_DIR)/5_route.sha | $(R)/4_cts.odb
@@ -71,19 +70,16 @@ finish:      $(R)/final.odb
 # ------------------------------------------------------------------------------
 
 # The ECO repairs the routed database in two sessions, scan shift first and
-# then operation (flow/eco.tcl), and the finish stage then streams its result
-# in place of the routed database. It is not yet part of make signoff: on the
-# routed database of flow run 18 its functional session stopped in the
-# resizer (RSZ-0074), which needs a global route of every net.
-$(eval $(call stamp,5_2_eco,flow/eco.tcl constraints/shift.sdc $(COMMON),$(STAMP_DIR)/6_finish.sha))
+# then operation (flow/eco.tcl), and the finish stage streams its result.
+$(eval $(call stamp,5_2_eco,flow/eco.tcl flow/antenna_local.tcl constraints/shift.sdc $(COMMON),$(STAMP_DIR)/5_route.sha))
 
-$(R)/5_eco.odb: $(STAMP_DIR)/5_2_eco.sha | $(R)/final.odb
+$(R)/5_eco.odb: $(STAMP_DIR)/5_2_eco.sha | $(R)/5_route.odb
 	ECO_MODE=shift $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
 	  -log $(LOG_DIR)/5_2_eco_shift.log flow/eco.tcl
 	ECO_MODE=func $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
 	  -log $(LOG_DIR)/5_3_eco_func.log flow/eco.tcl
-	FINISH_FROM=5_eco.odb $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
-	  -log $(LOG_DIR)/5_4_eco_finish.log flow/finish.tcl
+
+$(eval $(call stage,6_finish,finish,5_2_eco,$(R)/5_eco.odb,$(R)/final.odb))
 
 eco: $(R)/5_eco.odb
 

@@ -9,15 +9,19 @@
 #   ECO_MODE=func   5_2_eco_shift.odb -> 5_eco.odb         clock fanout, slew,
 #                                                          setup and hold in
 #                                                          operation, routing
-# Repair reads placement parasitics. The resizer cannot update extracted
-# ones, and with global-route parasitics it needs a global route of every
-# net, which the global router does not give nets that keep their detailed
-# wires (RSZ-0074 on run 18's routed database). Cells that a session adds or
-# resizes lose the wires of their nets, and the functional session routes
-# every net without wires again, with the rest left in place. It extracts the
-# result for its closing report.
+# Repair reads the routed wires' extracted parasitics, and nets that the
+# repair changes take placement parasitics from then on. Global-route
+# parasitics cannot serve: the global router does not route nets that keep
+# their detailed wires (RSZ-0074), and inside an incremental global route
+# the resizer stopped at its first new buffer (GRT-0703). With placement parasitics throughout, the ECO on run 22's
+# database left setup at -1.42 ns (flow run 25): the worst path's long
+# routed wires, 108 fF on a nor3_1, do not show in those estimates. Cells
+# that a session adds or resizes lose the wires of their nets, and the
+# functional session routes every net without wires again, with the rest
+# left in place. It extracts the result for its closing report.
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/antenna_local.tcl
 
 set mode $::env(ECO_MODE)
 array set eco_source {shift 5_route.odb func 5_2_eco_shift.odb}
@@ -39,21 +43,29 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# Extraction as in the finish stage: the kit's nominal rules, scaled by corner.
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Extraction as in the finish stage: the kit's nominal rules, scaled by
+# corner. It runs on a saved database in a session of its own
+# (flow/eco_extract.tcl), and its SPEF is read here.
 array set capacitance_scale {slow 1.12 fast 0.88}
 set spef_dir $::env(OBJECTS_DIR)/eco_$mode
 file mkdir $spef_dir
 
-proc extract {} {
-  global rcx_rules capacitance_scale spef_dir
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef_dir/typ.spef
+proc extract {odb} {
+  global capacitance_scale spef_dir
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
+  set log $::env(LOG_DIR)/5_eco_extract_[file rootname $odb].log
+  file delete -force $spef_dir/typ.spef
+  exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF=$spef_dir/typ.spef \
+    openroad -exit -no_init -threads $threads $::env(FLOW_DIR)/eco_extract.tcl >& $log
+  if {![file exists $spef_dir/typ.spef]} {
+    error "no SPEF from the extraction of $odb, see $log"
+  }
   foreach corner {slow fast} {
     exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $capacitance_scale($corner) PF/" \
       $spef_dir/typ.spef > $spef_dir/$corner.spef
     read_spef -corner $corner $spef_dir/$corner.spef
   }
+  file delete $spef_dir/typ.spef
 }
 # Global routing with the routing stage's layers; it routes only the nets
 # that have no wires. CUGR left one such net, from a receive pad to a new
@@ -112,13 +124,14 @@ proc centre_of {box} {
 remove_fillers
 
 # Only new and resized cells move, the rest stay where they were routed.
+set moved_cells {}
 proc legalize {} {
-  global block master_before
+  global block master_before moved_cells
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] == "PLACED" && [info exists master_before($name)] &&
-        $master_before($name) == [[$inst getMaster] getName]} {
+        $master_before($name) == [[$inst getMaster] getName] && $name ni $moved_cells} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -129,11 +142,58 @@ proc legalize {} {
   }
 }
 
-# A change of cells is followed by legal places and an incremental global
-# route of the nets it touched, as in the routing stage.
+# Signal nets that the router left shorted on Metal4 or Metal5 inside a
+# macro's outline, read from a detailed-route violation report. Such a net
+# runs on Metal5 over the macro and drops to Metal4 inside it, where the
+# macro's supply columns are (46 shorts in flow run 22).
+proc nets_shorted_on_macros {report} {
+  global block dbu
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] == "BLOCK"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set nets [dict create]
+  set type ""
+  set sources {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> text]} {
+      set sources [regexp -all -inline {net:(\S+)} $text]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x1 y1 x2 y2 layer]} {
+      if {$type != "Short" || $layer ni {Metal4 Metal5}} {
+        continue
+      }
+      set x [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+      set y [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+      foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x < $bx1 || $x > $bx2 || $y < $by1 || $y > $by2} {
+          continue
+        }
+        foreach {match name} $sources {
+          set net [$block findNet $name]
+          if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+
+# A change of cells is followed by legal places. The resizer updates the
+# parasitics of the nets that it changed; estimate_parasitics is not called
+# again, since it would replace every extracted net.
 proc settle {} {
   legalize
-  estimate_parasitics -placement
 }
 
 # ------------------------------------------------------------------------------
@@ -142,8 +202,13 @@ proc settle {} {
 
 # The tree builder drives up to 16 leaf buffers from the first buffer of some
 # gated and read-clock trees, over the kit's fanout limit of 8. The loads of
-# such a net are split into groups of at most 8 by position, and each group
-# gets a buffer of the driver's size at its centre.
+# such a net are split into groups of at most 8 by position. The driver
+# keeps the group nearest to it, and each other group gets a copy of the
+# driver at its centre, on the driver's own input net, so that the loads
+# keep their depth in the tree. Splitting under a new level of buffers
+# instead moved a transmit register 0.53 ns off the link port registers'
+# mean (flow run 25). Where the input net has no room for the copies, the
+# groups hang under new buffers of the driver's size.
 set max_fanout 8
 set clock_splits 0
 
@@ -185,6 +250,17 @@ proc split_groups {loads size} {
                  [split_groups [lrange $sorted $half end] $size]]
 }
 
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $group {
+    lassign [centre_of [[$iterm getInst] getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
 if {$mode == "func"} {
   foreach net [$block getNets] {
     if {[$net getSigType] != "CLOCK" && ![string match clknet_* [$net getName]]} {
@@ -208,39 +284,88 @@ if {$mode == "func"} {
     if {$on_macro} {
       continue
     }
-    set master [[$driver getInst] getMaster]
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    set input_net [[$driver_inst findITerm A] getNet]
     set groups [split_groups $loads $max_fanout]
     if {[llength $groups] > $max_fanout} {
       puts "clock net [$net getName]: [llength $loads] loads need more than one level, left"
       continue
     }
-    set k 0
-    foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $group {
-        lassign [centre_of [[$iterm getInst] getBBox]] x y
-        incr sum_x $x
-        incr sum_y $y
+    set copies [expr {$input_net != "NULL" &&
+                      [llength [loads_of $input_net]] + [llength $groups] - 1 <= $max_fanout}]
+
+    # The driver keeps the group whose centre is nearest to it.
+    lassign [centre_of [$driver_inst getBBox]] driver_x driver_y
+    set kept 0
+    set kept_distance {}
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      lassign [group_centre [lindex $groups $k]] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$kept_distance == {} || $distance < $kept_distance} {
+        set kept $k
+        set kept_distance $distance
+      }
+    }
+
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      set group [lindex $groups $k]
+      if {$copies && $k == $kept} {
+        continue
       }
       set name "eco_clock_split_${clock_splits}_$k"
       set buffer [odb::dbInst_create $block $master ${name}_buffer]
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setLocation {*}[group_centre $group]
       $buffer setPlacementStatus PLACED
       set out [odb::dbNet_create $block $name]
       $out setSigType CLOCK
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect [expr {$copies ? $input_net : $net}]
       [$buffer findITerm X] connect $out
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $out
       }
-      incr k
     }
-    puts "clock net [$net getName]: [llength $loads] loads split under $k buffers"
+    puts "clock net [$net getName]: [llength $loads] loads in [llength $groups] groups,\
+      [expr {$copies ? "copies of the driver" : "under new buffers"}]"
     incr clock_splits
   }
   puts "clock nets split: $clock_splits"
+
+  # Scan lockup latches stand beside the last flop of the domain before them
+  # (flow/scan_stitch.tcl), and their Q wire runs to the next domain's flop:
+  # 628 um and 124 fF on a dllrq_1 in flow run 22, and -0.47 ns of setup in
+  # operation at the SPI flop's scan data pin, which the resizer did not
+  # mend. A latch whose load stands more than 100 um away moves beside it,
+  # with its tie cell, and the D wire, which has a whole link clock cycle,
+  # takes the distance instead.
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]] ||
+        [[$inst getMaster] getName] != "sg13g2_dllrq_1"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set load {}
+    foreach iterm [loads_of [[$inst findITerm Q] getNet]] {
+      set load [$iterm getInst]
+    }
+    if {$load == {}} {
+      continue
+    }
+    lassign [$load getLocation] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) <= 100 * $dbu} {
+      continue
+    }
+    set tie [$block findInst [string map {scan_lockup_ scan_lockup_tie_} [$inst getName]]]
+    foreach cell [list $inst $tie] {
+      if {$cell != "NULL"} {
+        $cell setLocation $load_x $load_y
+        lappend moved_cells [$cell getName]
+      }
+    }
+    puts [format "lockup latch %s moved %.0f um to its load" [$inst getName] \
+      [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]]
+  }
   global_connect
   # The new buffers get legal places before the global route reads them.
   legalize
@@ -250,12 +375,40 @@ if {$mode == "func"} {
 # Timing before the repair
 # ------------------------------------------------------------------------------
 
+# Nets whose pins changed above lose their wires now, so that extraction
+# reads only wires that still match their nets.
+proc drop_changed_wires {} {
+  global block signature
+  set dropped 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] != "SIGNAL" && [$net getSigType] != "CLOCK"} {
+      continue
+    }
+    if {![info exists signature($name)] || $signature($name) != [net_signature $net]} {
+      set wire [$net getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr dropped
+    }
+  }
+  return $dropped
+}
+puts "nets without wires before the repair: [drop_changed_wires]"
+
+# Every net first gets placement parasitics, which stay on the nets without
+# wires and make them the resizer's source for the nets that it changes,
+# and the extraction then replaces them on every routed net.
+save_design 5_2_eco_${mode}_start.odb
 estimate_parasitics -placement
-puts "before the repair, placement parasitics:"
+extract 5_2_eco_${mode}_start.odb
+puts "before the repair, extracted parasitics:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 
 # ------------------------------------------------------------------------------
 # Shift: hold
@@ -307,31 +460,32 @@ if {$mode == "func"} {
   settle
 }
 
-puts "after the repair, placement parasitics:"
+puts "after the repair, extracted parasitics on unchanged nets:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Wires of changed nets
 # ------------------------------------------------------------------------------
 
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] != "SIGNAL" && [$net getSigType] != "CLOCK"} {
-    continue
-  }
-  if {![info exists signature($name)] || $signature($name) != [net_signature $net]} {
+puts "nets without wires after the repair: [drop_changed_wires]"
+
+# In operation mode, the nets that the routing stage left shorted inside a
+# macro lose their wires too, and are routed again round the macros below.
+set shorted_nets {}
+if {$mode == "func"} {
+  set shorted_nets [nets_shorted_on_macros $reports_dir/5_route_drc.rpt]
+  foreach net $shorted_nets {
     set wire [$net getWire]
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
   }
+  puts "nets shorted inside a macro, routed again: [llength $shorted_nets]"
 }
-puts "nets that lose their wires: $rerouted"
 
 # ------------------------------------------------------------------------------
 # Detailed routing
@@ -341,7 +495,26 @@ if {$mode == "func"} {
   # The global router routes the nets that have no wires, and the detailed
   # router keeps the wires that are there. Decap and fill go back before
   # detailed routing, where decap stays clean of Metal1 spacing.
+  #
+  # Metal5 over the macros is closed while the global router runs, so that
+  # the nets it routes keep off the macros, where only Metal5 runs and any
+  # turn needs Metal4 inside the macro. The obstructions go before detailed
+  # routing, whose other nets keep their Metal5 wires over the macros.
+  set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+  set closed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] == "BLOCK"} {
+      set box [$inst getBBox]
+      lappend closed [odb::dbObstruction_create $block $metal5 \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   route_globally
+
+  foreach obstruction $closed {
+    odb::dbObstruction_destroy $obstruction
+  }
+
   filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
@@ -350,22 +523,21 @@ if {$mode == "func"} {
     -output_drc $reports_dir/5_eco_drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -verbose 1
-  check_antennas -report_file $reports_dir/5_eco_antenna.rpt
-
-  # The extracted figures are a report only; sign-off extracts on its own.
-  if {[catch {
-    extract
-    puts "after the ECO, extracted:"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-  } message]} {
-    puts "after the ECO: no extracted report: $message"
-  }
+  # Rerouted nets can break the antenna ratio again: 11 nets in flow run 25.
+  repair_antennas_locally 5_eco
 } else {
   global_connect
 }
 
 report_design_area
 save_design $eco_result($mode)
+
+# The extracted figures are a report only; sign-off extracts on its own.
+if {$mode == "func"} {
+  extract $eco_result($mode)
+  puts "after the ECO, extracted:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

@@ -16,7 +16,7 @@ array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 # Final database
 # ------------------------------------------------------------------------------
 
-set source_odb [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_route.odb"}]
+set source_odb [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_eco.odb"}]
 load_design $source_odb
 set_propagated_clock [all_clocks]
 
