@@ -14,6 +14,52 @@
 #
 # prefix names the reports: PREFIX_antenna_first.rpt before the pass,
 # PREFIX_antenna.rpt after it, and PREFIX_drc.rpt from the router.
+# The antenna repair routes the nets that it changes again, and marks their
+# guides as congested wherever overflow is left; the detailed router then
+# refuses them (DRT-0352 in flow run 26, once after the global antenna
+# repair and once in this pass). Such nets are routed again incrementally
+# with congestion allowed, which saves their guides unmarked: each is
+# touched by reconnecting one of its pins inside an incremental route.
+proc congested_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc unmark_congested_guides {} {
+  set marked [congested_nets]
+  puts "nets with guides marked congested: [llength $marked]"
+  if {[llength $marked] == 0} {
+    return
+  }
+  global_route -start_incremental
+  foreach net $marked {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm == ""} {
+      error "net [$net getName] has congested guides and no instance pin"
+    }
+    # Spare cells are dont_touch, which refuses the reconnection.
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+  }
+  global_route -end_incremental -allow_congestion
+  set marked [congested_nets]
+  if {[llength $marked] > 0} {
+    error "[llength $marked] nets still have guides marked congested"
+  }
+}
+
 proc repair_antennas_locally {prefix} {
   global reports_dir
   set block [ord::get_db_block]
@@ -65,6 +111,7 @@ proc repair_antennas_locally {prefix} {
     puts "antenna repair: [llength $holes] gates, $removed decap and fill cells taken out"
 
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    unmark_congested_guides
     filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement

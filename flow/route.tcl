@@ -176,47 +176,12 @@ puts [format "setup slack with scan_en low: %.3f ns" $worst]
 # repair still left 16,968 guides marked). A second CUGR route in the same
 # session read 11,051 units of overflow against 368. The nets with marked
 # guides are therefore routed again incrementally with congestion allowed,
-# which saves their guides unmarked: each is touched by reconnecting one of
-# its pins inside an incremental route.
+# which saves their guides unmarked (flow/antenna_local.tcl).
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 global_connect
 check_placement -verbose
 
-proc congested_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    foreach guide [$net getGuides] {
-      if {[$guide isCongested]} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-set marked [congested_nets]
-puts "nets with guides marked congested after the antenna repair: [llength $marked]"
-if {[llength $marked] > 0} {
-  global_route -start_incremental
-  foreach net $marked {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm == ""} {
-      error "net [$net getName] has congested guides and no instance pin"
-    }
-    # Spare cells are dont_touch, which refuses the reconnection.
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $kept
-  }
-  global_route -end_incremental -allow_congestion
-  set marked [congested_nets]
-  if {[llength $marked] > 0} {
-    error "[llength $marked] nets still have guides marked congested"
-  }
-}
+unmark_congested_guides
 save_design 5_1_grt.odb
 
 if {$::env(ROUTE_GLOBAL_ONLY)} {
