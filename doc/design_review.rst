@@ -94,18 +94,21 @@ S4    A link error in frame B while frame A's tail    high      an error starts 
 
 The findings below were found by reading the records and pictures of flow
 run 18. Flow run 19 holds the placement and tree trials that decided the
-fixes, flow runs 20 and 22 ran ``make signoff`` (run 22 is release 1.0), and
-flow run 23 holds the diode-pass and ECO trials on run 22's database.
+fixes, flow runs 20, 22 and 26 ran ``make signoff`` (run 22 is release 1.0),
+flow run 23 holds the diode-pass and ECO trials on run 22's database, and
+flow run 27 the tree, routing and ECO trials behind run 26.
 
 ====  ==============================================  ========  ================================================  ==============================================
 No.   Failing case                                    Severity  Fix                                               Covered by
 ====  ==============================================  ========  ================================================  ==============================================
-C1    Core clock insertion 5.26 ns and skew 3.01 ns   high      clock gates move to their registers' centre;      ``flow/checks/clock_tree.py``: 4.30 / 1.84 ns
-      at the slow corner: the latest sinks are                  quadrants, gates that end early and leaves of     in run 20, 3.99 / 1.37 ns in run 22 (slow),
-      frame-store read registers on their gated                 spare flops alone get delay buffers up to the     still failing, now at spare flops on distant
-      read clock across their macro, the earliest               latest quadrant's median; the root stays at the   leaves; tree trials of run 19 and the
-      a spare flop on a shallow leaf                            core centre (at the registers' centre of mass     trials of run 24
-                                                                it raised the median by 0.26 ns)
+C1    Core clock insertion 5.26 ns and skew 3.01 ns   high      open: clock gates move to their registers'        ``flow/checks/clock_tree.py``: 4.30 / 1.84 ns
+      at the slow corner: the latest sinks are                  centre; quadrants, gates that end early and       in run 20, 3.99 / 1.37 ns in run 22 and 3.17 /
+      frame-store read registers on their gated                 leaves of spare flops alone get delay buffers     1.13 ns in run 26 (slow): insertion passes at
+      read clock across their macro, the earliest               up to the latest quadrant's median; the H-tree's  every corner, skew fails at slow and typical,
+      a spare flop on a shallow leaf                            branch buffers stand in columns clear of the      set by spare flops on distant leaves; tree
+                                                                macros, with corner buffers on the taps' rows     trials of runs 19, 24 and 27
+                                                                (run 22's west branch net went round two macros:
+                                                                1.2 ns); the root stays at the core centre
 C2    74 read registers of the lowest frame-store     high      every register that takes a macro output into     floorplan check (``make check``, CI), which
       row stood across the macro from its pins: 462             D (read and self-test capture registers), or      fails any listed register more than 50 um off
       fF read nets, Metal4 crossings with the                   drives one macro's input from Q, is placed by     its pin edge (275 off on run 18's placement);
@@ -117,30 +120,31 @@ C3    In shift the link and SPI trees reach their     high      open: the link t
       (shift hold -2.22 ns, port skew 2.26 ns)                  clock's whole insertion, so no tap of the core    shift arrivals in run 19; ECO trial in run 23
                                                                 tree can feed the mux early enough; repairing
                                                                 the holds cost 4.3 ns of functional setup
-C4    Setup -1.35 ns on 14 persistence endpoints      high      open: with the bands and the levelled tree the    signoff ``slack``: -0.66 ns in run 20, -1.56
-      after extraction, +0.33 ns at placement                   worst path is 10.5 ns of logic through the        ns in run 22, whose launch and capture clocks
-                                                                frame-store word select, -0.10 ns with global-    differ by 0.28 ns
-                                                                route parasitics, so it needs a repair with the
-                                                                routed wires
+C4    Setup -1.35 ns on 14 persistence endpoints      high      the ECO repairs with the routed wires' extracted  signoff ``slack``: -0.66 ns in run 20, -1.56
+      after extraction, +0.33 ns at placement                   parasitics (run 22's worst path had a nor3_1 on   ns in run 22; the persistence paths pass in
+                                                                108 fF and a hold buffer in it), and moves the    run 26, whose -0.34 ns lies on the receive
+                                                                scan lockup latches beside their loads; open on   inputs; run 27
+                                                                the receive inputs
 C5    The test_mode pad pin has 2.69 ns of slew,      medium    the scan stitch buffers test_mode in groups of    signoff ``electrical``: the pad pin is within
       since repair runs under the functional case               eight as it does scan_en, and the placement       its limit in runs 20 and 22
       analysis                                                  repair releases the pad pin's case as well as
                                                                 the port's
-C6    The antenna repair's second detailed route      medium    the global-route repair takes a ratio margin of   signoff ``routing`` and ``antenna`` in run 22
-      doubled the router's violations (146 to 287)              50 in place of 30; Metal4 over the macros is      (46 shorts, 1 antenna net); run 23 (159 to
-                                                                closed to the detailed router; the diode pass     139 violations with the local pass)
-                                                                after routing takes decap and fill out only
-                                                                round the gates it repairs
+C6    The antenna repair's second detailed route      medium    open: the global-route repair takes a ratio       signoff ``routing``, ``antenna`` and ``lvs``:
+      doubled the router's violations (146 to 287)              margin of 50; Metal4 over the macros is closed    46 shorts and 1 antenna net in run 22; no
+                                                                to the detailed router; the diode pass takes      short, 4 antenna nets and no LVS short in run
+                                                                decap and fill out only round its gates; guides   26, whose routing stage still ended at 484
+                                                                that the antenna repairs mark congested are       violations after its diode pass (251 before)
+                                                                routed again; the ECO routes the nets left
+                                                                shorted inside a macro again round the macros
 C7    A placement density of 0.60 packs the logic     medium    a density of 0.40 was tried: the logic spread     placed pictures of flow run 19,
       into dense blobs while the east strip and                 over the east strip and the clock's spread        ``runs/placed_units.png``
       the south-west stay empty                                 narrowed, but global-route overflow rose from
                                                                 485 to 599 and setup at global route fell from
                                                                 -1.42 to -4.62 ns before repair, so 0.60 stays;
                                                                 the placement is pictured by unit
-C8    The ECO stage is not in ``make signoff``        medium    open: on run 22's database the ECO halved the     ECO trials in runs 23 and 25
-                                                                router's violations and closed most hold and
-                                                                fanout misses, but split a link clock net
-                                                                (port skew 0.53 ns) and left 11 antenna nets;
-                                                                its shift D-pin variant broke the detailed
-                                                                route
+C8    The ECO stage is not in ``make signoff``        medium    open: the ECO is a stage of ``make signoff``      run 26: router violations 0 after the ECO,
+                                                                (commit e295475), splits clock nets under copies  fanout misses 0, link port skew in operation
+                                                                of their driver and runs the diode pass; its      within the limit; 17 trunk nets open (signoff
+                                                                detailed route left 17 clock trunk nets with a    ``parasitics``, ``routing``, ``lvs``); trials
+                                                                non-default rule open in run 26                   in runs 23, 25 and 27
 ====  ==============================================  ========  ================================================  ==============================================

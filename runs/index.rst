@@ -35,6 +35,8 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 23    ``23_trials.rst``            detailed route  n/a         n/a        n/a        n/a       139    n/a
 24    ``24_trials.rst``            clock tree      n/a         n/a        n/a        n/a       n/a    n/a
 25    ``25_eco.rst``               ECO             -1.42 ns    -21.01 ns  -0.09 ns   n/a       138    2.62 mm2
+26    ``26_signoff.rst``           sign-off        -0.34 ns    -1.32 ns   -0.05 ns   368       0      2.61 mm2
+27    ``27_trials.rst``            ECO             n/a         n/a        n/a        781       0      n/a
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -43,7 +45,11 @@ run 22's WNS, TNS and hold are sign-off's after extraction, like run 18's.
 Run 21 was stopped in detailed routing and is described in run 22's
 record. Run 22 is release 1.0. Run 23's count is its local diode pass on
 run 22's database, run 24 rebuilt run 22's tree stage, and run 25 ran the
-ECO on run 22's routed database (sign-off's slack checks only). Run 17 stopped in its
+ECO on run 22's routed database (sign-off's slack checks only). Run 26's
+WNS, TNS and hold are sign-off's (TNS from its ECO's extracted session),
+its DRC count the ECO's last detailed route's, and its overflow the
+routing stage's CUGR route. Run 27's overflow is its trial with Metal5
+closed over the macros, and its DRC count the ECO trials' last routes. Run 17 stopped in its
 antenna repair after detailed routing and run 18 repeated its route stage;
 run 18's WNS, TNS and hold are sign-off's, after extraction (setup at the
 slow corner, hold at the fast corner, functional mode). From run 13 on, WNS and hold
@@ -60,5 +66,5 @@ routing with overflow left.
 
 Run 01 gives the floorplan's macros and cells at 3 taps. Run 03 used the
 5-tap netlist in the earlier 2,360 um core. ``placed.png``, ``placed_units.png``
-and ``routed.png`` show run 22, ``ir_vdd.png`` and ``ir_vss.png`` its static
+and ``routed.png`` show run 26, ``ir_vdd.png`` and ``ir_vss.png`` its static
 drop (red at the worst drop of each rail).

@@ -180,8 +180,8 @@ Verilog, KLayout and Python 3 with pytest.
 make synth            # ORFS synthesis into build/flow
 make place            # floorplan, pads, macros, grid, placement
 make ci               # the flow through global placement, with its checks
-make signoff          # every stage to GDS, then the sign-off command and own checks
-make eco              # the ECO on the routed database and a finish from it (not in make signoff)
+make signoff          # every stage to GDS (routing, ECO, finish), then the sign-off command and own checks
+make eco              # the ECO stage alone, on the routed database
 make handoff          # hand-off views from the final database into build/handoff, read back
 make image            # placed layout picture (cell density)
 make image_units      # placed layout picture coloured by unit
