@@ -80,7 +80,7 @@ detailed routes ended with no violation.
 
 The three failed checks have one cause. The ECO's detailed route left 17
 clock nets open, all with the tree's non-default rule: core and link clock
-trunk, branch, corner, tap and delay nets. One example is
+trunk, branch, corner, tap, gate-feed and delay nets. One example is
 ``link_clock_root``. In the routing stage's database it has a Metal4
 segment from (480.96, 609.84) to (480.96, 735.42) um. In the ECO's
 database only the vias at both ends are left. ``parasitics`` (partial RC
