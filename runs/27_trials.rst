@@ -133,11 +133,13 @@ Run 26's sign-off found 17 clock nets open after the ECO (run 26, section
 3). None of them was on the ECO's list of changed nets. Their wires were
 kept, and in the ECO's database a segment is gone with its vias left.
 Clearing the non-default rules before the ECO's routes (eco8) left one
-such net, so the rule is not the whole cause. A likely cause is that the
-ECO's global route writes guides only for the nets it routes. The
-detailed router then finds no guide for a kept net that it has to rip up
-round a new cell, and leaves it open. This was not tested. Nothing of
-this section is committed to the flow.
+such net, so the rule is not the whole cause. One guess was that the ECO's
+global route drops the guides of the nets it does not route. A session on
+run 26's routed database ruled that out: after a global route done the
+ECO's way, all 539,551 guides remained, and every net with wires still had
+its guides. Trial eco9 routes every net with a non-default rule again from
+scratch in the ECO (33 nets). It had not ended when this record was
+written. Nothing of this section is committed to the flow.
 
 6 Not checked
 =============

@@ -139,10 +139,9 @@ parasitics are marked as estimates.
 - **Opens after the ECO.** The ECO's detailed route left 17 clock nets
   open. They had kept their wires and carried the tree's non-default rule
   (run 26). Clearing those rules before the ECO's routes left one open net
-  (run 27, an ECO trial). The cause is not settled. The next step to try:
-  keep a guide for every net that keeps its wires, since the ECO's global
-  route writes guides only for the nets it routes. The next `make
-  signoff` must show no open before any figure of it is released.
+  (run 27, an ECO trial). The cause is not settled. Lost guides are ruled
+  out: the kept nets still had all of theirs. The next `make signoff` must
+  show no open before any of its figures is released.
 - **Setup on the receive inputs.** -0.34 ns at slow, from the west receive
   pads to their capture registers. The ECO repaired the persistence paths
   with the routed wires, but not these.
