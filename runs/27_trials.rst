@@ -118,9 +118,11 @@ eco7        a second functional session on run 26's     setup +0.04 and hold +0.
 eco8        run 26's functional session again, with     the detailed routes ended at 0 violations; the
             every non-default rule cleared before the   sign-off parasitics check found 1 net with
             ECO's routes                                partial parasitics (``link_clock_delay_7``)
-                                                        against run 26's 17; the trial's finish stopped
-                                                        at the GDS (its script lacked ``KLAYOUT``), and
-                                                        the check read its final database
+                                                        against run 26's 17, and the routing check 1
+                                                        open, no short and 7 Metal2 spacing markers;
+                                                        the trial's finish stopped at the GDS (its
+                                                        script lacked ``KLAYOUT``), and both checks
+                                                        read its final database
 ==========  ==========================================  ==============================================
 
 The extracted figures of section 4 come from the ECO's own sessions with
