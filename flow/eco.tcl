@@ -485,6 +485,22 @@ if {$mode == "func"} {
     }
   }
   puts "nets shorted inside a macro, routed again: [llength $shorted_nets]"
+
+  # The clock nets with the tree's non-default rule are routed again from
+  # scratch. Kept, their wires were rewritten by the ECO's detailed route,
+  # which left 17 of them open in flow run 26 (1 with the rules cleared,
+  # trial eco8 of run 27); routed again, none was open (trial eco9).
+  set rule_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] != "NULL"} {
+      set wire [$net getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rule_nets
+    }
+  }
+  puts "nets with a non-default rule, routed again: $rule_nets"
 }
 
 # ------------------------------------------------------------------------------
