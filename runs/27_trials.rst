@@ -123,6 +123,11 @@ eco8        run 26's functional session again, with     the detailed routes ende
                                                         the trial's finish stopped at the GDS (its
                                                         script lacked ``KLAYOUT``), and both checks
                                                         read its final database
+eco9        run 26's functional session again, with     the detailed routes ended at 0 violations; 2
+            the 33 nets with a non-default rule routed  antenna nets; extracted in the session: setup
+            again from scratch                          -0.05 ns, hold -0.14 ns; the sign-off
+                                                        parasitics check passed (no net partial);
+                                                        committed as f634f2d
 ==========  ==========================================  ==============================================
 
 The extracted figures of section 4 come from the ECO's own sessions with
@@ -139,14 +144,15 @@ such net, so the rule is not the whole cause. One guess was that the ECO's
 global route drops the guides of the nets it does not route. A session on
 run 26's routed database ruled that out: after a global route done the
 ECO's way, all 539,551 guides remained, and every net with wires still had
-its guides. Trial eco9 routes every net with a non-default rule again from
-scratch in the ECO (33 nets). It had not ended when this record was
-written. Nothing of this section is committed to the flow.
+its guides. Trial eco9 routed every net with a non-default rule again from
+scratch in the ECO (33 nets). Its routes ended with no violation, and
+sign-off's parasitics check found no net with partial parasitics. The ECO
+stage now does this (commit f634f2d). No make signoff has used it yet.
 
 6 Not checked
 =============
 
-Apart from eco8's parasitics and routing checks, no trial database went
-through the sign-off command. The arrivals of section 1 and the slacks
+Apart from eco8's parasitics and routing checks and eco9's parasitics
+check, no trial database went through the sign-off command. The arrivals of section 1 and the slacks
 of sections 3 and 4 are the flow's own readings in two-corner sessions.
 Those with placement or global-route parasitics are estimates.

@@ -36,9 +36,7 @@ clock nets open: core and link clock trunk, branch, corner, tap, gate-feed
 and delay nets, all with the tree's non-default rule. The sign-off command's
 `parasitics`, `routing` (opens) and `lvs` (opens) checks found them. In
 the routing stage's database they were whole, and no pending row covers
-them. Run 26's database is therefore not a hand-off candidate. A trial
-that clears the non-default rules before the ECO's routes is described in
-`runs/27_trials.rst`.
+them. Run 26's database is therefore not a hand-off candidate.
 
 Against release 1.0, run 26 closes these items:
 - the routing shorts (46 in run 22, none now);
@@ -50,8 +48,10 @@ Against release 1.0, run 26 closes these items:
 Every check that the sign-off command passed in run 22 passed again.
 
 The commits after 89b4448 hold records and documents. They also bring the
-pending list to the items that run 26 found. No sign-off run has read the
-list in that form.
+pending list to the items that run 26 found, which no sign-off run has
+read in that form. One of them changes a stage: f634f2d routes the clock
+nets with a non-default rule again in the ECO, the fix for run 26's opens
+(trial eco9 in `runs/27_trials.rst`).
 
 | Check | Run 22 (release 1.0) | Run 26 | Cause of what stays open |
 | --- | --- | --- | --- |
@@ -138,10 +138,11 @@ parasitics are marked as estimates.
 
 - **Opens after the ECO.** The ECO's detailed route left 17 clock nets
   open. They had kept their wires and carried the tree's non-default rule
-  (run 26). Clearing those rules before the ECO's routes left one open net
-  (run 27, an ECO trial). The cause is not settled. Lost guides are ruled
-  out: the kept nets still had all of theirs. The next `make signoff` must
-  show no open before any of its figures is released.
+  (run 26). In an ECO trial on run 26's database, those 33 nets were routed
+  again from scratch (run 27, eco9). Its routes ended with no violation,
+  and sign-off's parasitics check found every net whole. The ECO stage now
+  does this (commit f634f2d). No `make signoff` has used it yet, and the
+  next one must show no open before any of its figures is released.
 - **Setup on the receive inputs.** -0.34 ns at slow, from the west receive
   pads to their capture registers. The ECO repaired the persistence paths
   with the routed wires, but not these.
