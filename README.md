@@ -35,7 +35,7 @@ The failure is a defect of the ECO stage. Its detailed route left 17
 clock nets open: core and link clock trunk, branch, corner, tap, gate-feed
 and delay nets, all with the tree's non-default rule. The sign-off command's
 `parasitics`, `routing` (opens) and `lvs` (opens) checks found them. In
-the routing stage's database they were whole, and no pending row covers
+the routing stage's database they were whole, and no pending row covered
 them. Run 26's database is therefore not a hand-off candidate.
 
 Against release 1.0, run 26 closes these items:
