@@ -126,7 +126,9 @@ eco8        run 26's functional session again, with     the detailed routes ende
 eco9        run 26's functional session again, with     the detailed routes ended at 0 violations; 2
             the 33 nets with a non-default rule routed  antenna nets; extracted in the session: setup
             again from scratch                          -0.05 ns, hold -0.14 ns; the sign-off
-                                                        parasitics check passed (no net partial);
+                                                        parasitics check passed (no net partial),
+                                                        and the routing check found no open, no
+                                                        short and 7 Metal2 spacing markers;
                                                         committed as f634f2d
 ==========  ==========================================  ==============================================
 
@@ -145,14 +147,15 @@ global route drops the guides of the nets it does not route. A session on
 run 26's routed database ruled that out: after a global route done the
 ECO's way, all 539,551 guides remained, and every net with wires still had
 its guides. Trial eco9 routed every net with a non-default rule again from
-scratch in the ECO (33 nets). Its routes ended with no violation, and
-sign-off's parasitics check found no net with partial parasitics. The ECO
-stage now does this (commit f634f2d). No make signoff has used it yet.
+scratch in the ECO (33 nets). Its routes ended with no violation, sign-
+off's parasitics check found no net with partial parasitics, and its
+routing check found no open. The ECO stage now does this (commit f634f2d).
+No make signoff has used it yet.
 
 6 Not checked
 =============
 
-Apart from eco8's parasitics and routing checks and eco9's parasitics
-check, no trial database went through the sign-off command. The arrivals of section 1 and the slacks
+Apart from the parasitics and routing checks of eco8 and eco9, no trial
+database went through the sign-off command. The arrivals of section 1 and the slacks
 of sections 3 and 4 are the flow's own readings in two-corner sessions.
 Those with placement or global-route parasitics are estimates.

@@ -140,7 +140,8 @@ parasitics are marked as estimates.
   open. They had kept their wires and carried the tree's non-default rule
   (run 26). In an ECO trial on run 26's database, those 33 nets were routed
   again from scratch (run 27, eco9). Its routes ended with no violation,
-  and sign-off's parasitics check found every net whole. The ECO stage now
+  sign-off's parasitics check found every net whole, and its routing check
+  found no open and no short. The ECO stage now
   does this (commit f634f2d). No `make signoff` has used it yet, and the
   next one must show no open before any of its figures is released.
 - **Setup on the receive inputs.** -0.34 ns at slow, from the west receive
