@@ -37,6 +37,7 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 25    ``25_eco.rst``               ECO             -1.42 ns    -21.01 ns  -0.09 ns   n/a       138    2.62 mm2
 26    ``26_signoff.rst``           sign-off        -0.34 ns    -1.32 ns   -0.05 ns   368       0      2.61 mm2
 27    ``27_trials.rst``            ECO             n/a         n/a        n/a        781       0      n/a
+28    ``28_eco.rst``               sign-off        -0.05 ns    n/a        -0.06 ns   368       0      n/a
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -49,7 +50,9 @@ ECO on run 22's routed database (sign-off's slack checks only). Run 26's
 WNS, TNS and hold are sign-off's (TNS from its ECO's extracted session),
 its DRC count the ECO's last detailed route's, and its overflow the
 routing stage's CUGR route. Run 27's overflow is its trial with Metal5
-closed over the macros, and its DRC count the ECO trials' last routes. Run 17 stopped in its
+closed over the macros, and its DRC count the ECO trials' last routes.
+Run 28 reran the ECO and finish stages on run 26's routed database with
+the open-net fix, and some of sign-off's checks (its record says which). Run 17 stopped in its
 antenna repair after detailed routing and run 18 repeated its route stage;
 run 18's WNS, TNS and hold are sign-off's, after extraction (setup at the
 slow corner, hold at the fast corner, functional mode). From run 13 on, WNS and hold

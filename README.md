@@ -47,11 +47,23 @@ Against release 1.0, run 26 closes these items:
 
 Every check that the sign-off command passed in run 22 passed again.
 
-The commits after 89b4448 hold records and documents. They also bring the
-pending list to the items that run 26 found, which no sign-off run has
-read in that form. One of them changes a stage: f634f2d routes the clock
-nets with a non-default rule again in the ECO, the fix for run 26's opens
-(trial eco9 in `runs/27_trials.rst`).
+One later commit changes a stage: f634f2d routes the clock nets with a
+non-default rule again in the ECO, the fix for run 26's opens. Flow run 28
+(`runs/28_eco.rst`) reran the ECO and finish stages with it at commit
+fa05cb1. That was 14 threads on run 26's routed database, with the
+sign-off command's slack, clocks, electrical, antenna, parasitics, routing
+and lvs checks and the own clock-tree and minimum-area checks. Results:
+- no open and no short;
+- LVS clean for the first time;
+- every net with whole parasitics, and no via stub;
+- setup -0.05 ns, on 2 persistence endpoints.
+
+The link clock's rerouted trunk moved a transmit register 0.59 ns off the
+link port registers' mean in operation (0.5 ns allowed), a new open item.
+Run 28's drc, power, ir and the other checks did not run, and neither did
+the hand-off. The pending list carries run 28's figures where it measured
+them and run 26's for drc. No sign-off run has read the list in that form.
+The other later commits hold records and documents.
 
 | Check | Run 22 (release 1.0) | Run 26 | Cause of what stays open |
 | --- | --- | --- | --- |
@@ -136,17 +148,14 @@ parasitics are marked as estimates.
 
 ### Open items and what limits them
 
-- **Opens after the ECO.** The ECO's detailed route left 17 clock nets
-  open. They had kept their wires and carried the tree's non-default rule
-  (run 26). In an ECO trial on run 26's database, those 33 nets were routed
-  again from scratch (run 27, eco9). Its routes ended with no violation,
-  sign-off's parasitics check found every net whole, and its routing check
-  found no open and no short. The ECO stage now
-  does this (commit f634f2d). No `make signoff` has used it yet, and the
-  next one must show no open before any of its figures is released.
-- **Setup on the receive inputs.** -0.34 ns at slow, from the west receive
-  pads to their capture registers. The ECO repaired the persistence paths
-  with the routed wires, but not these.
+- **Opens after the ECO.** These are fixed in run 28 (f634f2d): the clock
+  nets with a non-default rule are now routed again from scratch in the
+  ECO. The cost is the link tree's balance. With Metal5 closed over the
+  macros while the ECO routes globally, the rerouted link trunk put a
+  transmit register 0.59 ns off the link port registers' mean (0.5 ns
+  allowed). No `make signoff` has run the fix yet.
+- **Setup.** -0.34 ns on the receive inputs in run 26. In run 28 these
+  meet, and 2 persistence endpoints miss by 0.05 ns.
 - **Hold.** In operation: -0.13 ns on a self-test capture register's scan
   data pin, on nets that the ECO routed again after its repair. In shift
   (C3): -1.96 ns, and the port skew, stay open. The link tree takes about
@@ -154,8 +163,9 @@ parasitics are marked as estimates.
   shift. Repairing those holds in an ECO cost 4.3 ns of functional setup
   (run 23).
 - **Clock tree (C1).** With the branch buffers in columns clear of the
-  macros (run 26), insertion passes at every corner. The skew, 1.13 ns at
-  slow, is set by spare flops on leaf nets up to 511 um away.
+  macros (run 26), insertion passes at every corner. Skew is 1.13 ns at
+  slow in run 26 and 0.90 ns in run 28, set by spare flops on distant
+  leaves and by the self-test read registers.
 - **Routing stage.** Its diode pass still takes the router's violations
   from 251 to 484. The ECO's routes end at 0 in run 26.
 - **Electrical.** 51 slew and 24 capacitance pins over at slow, at the
