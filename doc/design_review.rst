@@ -146,6 +146,7 @@ C8    The ECO stage is not in ``make signoff``        medium    open: the ECO is
                                                                 (commit e295475), splits clock nets under copies  fanout misses 0, link port skew in operation
                                                                 of their driver and runs the diode pass; its      within the limit; 17 trunk nets open (signoff
                                                                 detailed route left 17 clock trunk nets with a    ``parasitics``, ``routing``, ``lvs``); trials
-                                                                non-default rule open in run 26, and those nets   in runs 23, 25 and 27 (eco9: parasitics
-                                                                are now routed again from scratch (f634f2d)       check passed)
+                                                                non-default rule open in run 26, and those nets   in runs 23, 25 and 27; run 28 with f634f2d:
+                                                                are now routed again from scratch (f634f2d),      no open, LVS clean, link port skew 0.59 ns
+                                                                which moves the link port skew                    in operation
 ====  ==============================================  ========  ================================================  ==============================================
