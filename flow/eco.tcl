@@ -3,12 +3,20 @@
 # Timing and electrical ECO on the routed database
 # ==============================================================================
 
-# The stage runs twice, in sessions of their own, because a session holds one
-# constraint set:
-#   ECO_MODE=shift  5_route.odb     -> 5_2_eco_shift.odb  hold in scan shift
-#   ECO_MODE=func   5_2_eco_shift.odb -> 5_eco.odb         clock fanout, slew,
-#                                                          setup and hold in
-#                                                          operation, routing
+# The stage runs three times, in sessions of their own, because a session
+# holds one constraint set and one round of routing:
+#   ECO_MODE=shift  5_route.odb       -> 5_2_eco_shift.odb  hold in scan shift
+#   ECO_MODE=func   5_2_eco_shift.odb -> 5_2_eco_func.odb   clock fanout and
+#                                                           reach, slew, setup
+#                                                           and hold in
+#                                                           operation, routing
+#   ECO_MODE=final  5_2_eco_func.odb  -> 5_eco.odb          a second round of
+#                                                           slew, setup and hold
+#                                                           on the first round's
+#                                                           routed wires
+# The second round exists because the first repairs its changed nets on
+# placement parasitics: once routed, they lost 0.10 ns of setup and 0.19 ns
+# of hold in flow run 28 (from +0.05 to -0.05 ns, and from +0.05 to -0.14).
 # Repair reads the routed wires' extracted parasitics, and nets that the
 # repair changes take placement parasitics from then on. Global-route
 # parasitics cannot serve: the global router does not route nets that keep
@@ -24,11 +32,13 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/antenna_local.tcl
 
 set mode $::env(ECO_MODE)
-array set eco_source {shift 5_route.odb func 5_2_eco_shift.odb}
-array set eco_result {shift 5_2_eco_shift.odb func 5_eco.odb}
+array set eco_source {shift 5_route.odb       func 5_2_eco_shift.odb final 5_2_eco_func.odb}
+array set eco_result {shift 5_2_eco_shift.odb func 5_2_eco_func.odb  final 5_eco.odb}
 if {![info exists eco_source($mode)]} {
-  error "ECO_MODE must be shift or func, not $mode"
+  error "ECO_MODE must be shift, func or final, not $mode"
 }
+# The two functional sessions repair and route alike.
+set routes [expr {$mode in {func final}}]
 if {$mode == "shift"} {
   set ::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] shift.sdc]
 }
@@ -261,6 +271,61 @@ proc group_centre {group} {
   return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
 }
 
+# Each group of loads but one gets a copy of the driver at its centre, on the
+# driver's own input net, so that the loads keep their depth in the tree.
+# The driver keeps the group whose centre is nearest to it, and with move set
+# it goes to that centre when it stands more than max_reach away. Where the
+# input net has no room for the copies, every group hangs under a new buffer
+# of the driver's size.
+set max_reach [expr {150 * $dbu}]
+proc hang_groups {net groups prefix move} {
+  global block max_fanout max_reach moved_cells
+  set driver_inst [[driver_of $net] getInst]
+  set master [$driver_inst getMaster]
+  set input_net [[$driver_inst findITerm A] getNet]
+  set copies [expr {$input_net != "NULL" &&
+                    [llength [loads_of $input_net]] + [llength $groups] - 1 <= $max_fanout}]
+
+  lassign [centre_of [$driver_inst getBBox]] driver_x driver_y
+  set kept 0
+  set kept_distance {}
+  for {set k 0} {$k < [llength $groups]} {incr k} {
+    lassign [group_centre [lindex $groups $k]] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$kept_distance == {} || $distance < $kept_distance} {
+      set kept $k
+      set kept_distance $distance
+    }
+  }
+
+  set moved ""
+  for {set k 0} {$k < [llength $groups]} {incr k} {
+    set group [lindex $groups $k]
+    if {$copies && $k == $kept} {
+      if {$move && $kept_distance > $max_reach} {
+        $driver_inst setLocation {*}[group_centre $group]
+        lappend moved_cells [$driver_inst getName]
+        set moved [format ", driver moved %.0f um to its group" \
+                     [expr {$kept_distance / double([$block getDbUnitsPerMicron])}]]
+      }
+      continue
+    }
+    set name "${prefix}_$k"
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    $buffer setLocation {*}[group_centre $group]
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect [expr {$copies ? $input_net : $net}]
+    [$buffer findITerm X] connect $out
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  return "[expr {$copies ? "copies of the driver" : "under new buffers"}]$moved"
+}
+
 if {$mode == "func"} {
   foreach net [$block getNets] {
     if {[$net getSigType] != "CLOCK" && ![string match clknet_* [$net getName]]} {
@@ -284,50 +349,13 @@ if {$mode == "func"} {
     if {$on_macro} {
       continue
     }
-    set driver_inst [$driver getInst]
-    set master [$driver_inst getMaster]
-    set input_net [[$driver_inst findITerm A] getNet]
     set groups [split_groups $loads $max_fanout]
     if {[llength $groups] > $max_fanout} {
       puts "clock net [$net getName]: [llength $loads] loads need more than one level, left"
       continue
     }
-    set copies [expr {$input_net != "NULL" &&
-                      [llength [loads_of $input_net]] + [llength $groups] - 1 <= $max_fanout}]
-
-    # The driver keeps the group whose centre is nearest to it.
-    lassign [centre_of [$driver_inst getBBox]] driver_x driver_y
-    set kept 0
-    set kept_distance {}
-    for {set k 0} {$k < [llength $groups]} {incr k} {
-      lassign [group_centre [lindex $groups $k]] x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$kept_distance == {} || $distance < $kept_distance} {
-        set kept $k
-        set kept_distance $distance
-      }
-    }
-
-    for {set k 0} {$k < [llength $groups]} {incr k} {
-      set group [lindex $groups $k]
-      if {$copies && $k == $kept} {
-        continue
-      }
-      set name "eco_clock_split_${clock_splits}_$k"
-      set buffer [odb::dbInst_create $block $master ${name}_buffer]
-      $buffer setLocation {*}[group_centre $group]
-      $buffer setPlacementStatus PLACED
-      set out [odb::dbNet_create $block $name]
-      $out setSigType CLOCK
-      [$buffer findITerm A] connect [expr {$copies ? $input_net : $net}]
-      [$buffer findITerm X] connect $out
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $out
-      }
-    }
     puts "clock net [$net getName]: [llength $loads] loads in [llength $groups] groups,\
-      [expr {$copies ? "copies of the driver" : "under new buffers"}]"
+      [hang_groups $net $groups eco_clock_split_$clock_splits 0]"
     incr clock_splits
   }
   puts "clock nets split: $clock_splits"
@@ -439,10 +467,184 @@ if {$mode == "shift"} {
 }
 
 # ------------------------------------------------------------------------------
-# Function: slew, capacitance, setup and hold
+# Function: clock reach, slew, capacitance, setup and hold
 # ------------------------------------------------------------------------------
 
-if {$mode == "func"} {
+# Pins over their slew or load limit, from the timer's own report with the
+# extracted parasitics. Pins of the pad cells are left out: their outside
+# pins carry the board's load, which sign-off holds to the pads' own tables.
+# A line that names a violation and cannot be read stops the stage.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      error "unread line in the slew and load report: $line"
+    }
+    if {![string match *u_pad*/pad $name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The resizer's repair_design reckons each net's wire from its placement,
+# and left pins over their limits that the extracted wires show: in flow
+# run 28, buffers of 2 and 4 drive 350 um across a frame-store macro to its
+# write-data and address pins (0.95 ns of slew, 0.6 allowed), and the
+# repair found nothing left to do. Here the driver of each net with a pin
+# over is swapped for the next size of its own cell, with the same pins and
+# the extracted wire, and the timer reads the result again, up to four
+# times. Cells with no larger size are listed and left.
+proc size_up_drivers {} {
+  global block
+  set db [ord::get_db]
+  set swapped 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set pins [electrical_violators]
+    set done [dict create]
+    set left {}
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin == ""} {
+        # A port: its pad's core pin drives it, which has no size.
+        lappend left $name
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        lappend left $name
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[dict exists $done [$inst getName]]} {
+        continue
+      }
+      dict set done [$inst getName] 1
+      set master [[$inst getMaster] getName]
+      set bigger NULL
+      if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+        foreach next {2 4 8 16} {
+          if {$next > $size && [set bigger [$db findMaster ${family}_$next]] != "NULL"} {
+            break
+          }
+        }
+      }
+      if {$bigger == "NULL"} {
+        lappend left "$name ($master)"
+        continue
+      }
+      $inst swapMaster $bigger
+      incr swapped
+      puts "size: [$inst getName] $master -> [$bigger getName] for $name"
+    }
+    if {[dict size $done] == 0 || [llength $left] == [llength $pins]} {
+      break
+    }
+  }
+  puts "drivers sized up: $swapped; pins left over a limit: [llength $left]"
+  foreach name $left {
+    puts "  left: $name"
+  }
+}
+
+# Clock pins whose slew is over max_clock_slew at the slow corner. Sign-off
+# allows 150 ps at typical, which is about 180 ps at slow on these nets
+# (flow run 28: 292 and 349 ps on the same pins).
+set max_clock_slew 0.16
+proc slow_clock_nets {} {
+  global max_clock_slew
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew != "" && $slew > $max_clock_slew} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Groups whose outline spans at most span, cut at the widest gap along the
+# wider side, recursively.
+proc span_groups {loads span} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [centre_of [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || ($span_x <= $span && $span_y <= $span)} {
+    return [list $loads]
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [centre_of [[$iterm getInst] getBBox]] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set cut 1
+  set widest -1
+  for {set k 1} {$k < [llength $keyed]} {incr k} {
+    set gap [expr {[lindex $keyed $k 0] - [lindex $keyed [expr {$k - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $k
+    }
+  }
+  set first {}
+  set second {}
+  foreach entry [lrange $keyed 0 [expr {$cut - 1}]] {
+    lappend first [lindex $entry 1]
+  }
+  foreach entry [lrange $keyed $cut end] {
+    lappend second [lindex $entry 1]
+  }
+  return [concat [span_groups $first $span] [span_groups $second $span]]
+}
+
+if {$routes} {
+  # Clock leaves whose sinks stand far from their buffer or from each other
+  # (flow run 28: a leaf buffer 800 um from its four flops, and leaves that
+  # reach across a frame-store macro, up to 292 ps at typical on 24 pins).
+  # Their loads are grouped by place, and each group gets a copy of the
+  # buffer beside it, as for the fanout above.
+  set clock_reach 0
+  foreach net [slow_clock_nets] {
+    set driver [driver_of $net]
+    if {$driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      puts "clock net [$net getName]: slew over, but no buffer drives it, left"
+      continue
+    }
+    set groups [span_groups [loads_of $net] $max_reach]
+    puts "clock net [$net getName]: [llength [loads_of $net]] loads in [llength $groups] groups by place,\
+      [hang_groups $net $groups eco_${mode}_reach_$clock_reach 1]"
+    incr clock_reach
+  }
+  puts "clock nets regrouped for slew: $clock_reach"
+  global_connect
+  settle
+  # The resizer stops on nets that were made after the extracted
+  # parasitics were read (EST-0104), so the changed nets lose their wires
+  # and the saved result is extracted again.
+  if {$clock_reach > 0} {
+    puts "nets without wires after the regrouping: [drop_changed_wires]"
+    save_design 5_2_eco_${mode}_regrouped.odb
+    estimate_parasitics -placement
+    extract 5_2_eco_${mode}_regrouped.odb
+    puts "after the regrouping, extracted parasitics:"
+    report_worst_slack -max
+    report_worst_slack -min
+  }
+
   # The functional constraints hold test_mode low, on the port and on the
   # pad's core pin, which makes the test_mode net a constant that repair
   # skips (3.08 ns of slew at the pad's core pin in flow run 16). The case
@@ -450,6 +652,7 @@ if {$mode == "func"} {
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_pins u_pad_test_mode/p2c]
   repair_design -slew_margin 10 -cap_margin 10
+  size_up_drivers
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_pins u_pad_test_mode/p2c]
   settle
@@ -486,28 +689,13 @@ if {$mode == "func"} {
   }
   puts "nets shorted inside a macro, routed again: [llength $shorted_nets]"
 
-  # The clock nets with the tree's non-default rule are routed again from
-  # scratch. Kept, their wires were rewritten by the ECO's detailed route,
-  # which left 17 of them open in flow run 26 (1 with the rules cleared,
-  # trial eco8 of run 27); routed again, none was open (trial eco9).
-  set rule_nets 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] != "NULL"} {
-      set wire [$net getWire]
-      if {$wire != "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rule_nets
-    }
-  }
-  puts "nets with a non-default rule, routed again: $rule_nets"
 }
 
 # ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-if {$mode == "func"} {
+if {$routes} {
   # The global router routes the nets that have no wires, and the detailed
   # router keeps the wires that are there. Decap and fill go back before
   # detailed routing, where decap stays clean of Metal1 spacing.
@@ -531,16 +719,45 @@ if {$mode == "func"} {
     odb::dbObstruction_destroy $obstruction
   }
 
+  # The clock nets with the tree's non-default rule are routed again from
+  # scratch. Kept, their wires were rewritten by the ECO's detailed route,
+  # which left 17 of them open in flow run 26 (1 with the rules cleared,
+  # trial eco8 of run 27); routed again, none was open (trial eco9). They
+  # lose their wires only now, after the global route, so that the detailed
+  # router follows the guides that the routing stage gave them, with Metal5
+  # open over the macros. Routed again by the ECO's global route, with
+  # Metal5 closed there, the link clock's trunk moved a transmit register
+  # 0.59 ns ahead of the link port registers' mean (flow run 28, 0.5
+  # allowed). A net whose pins changed above has been routed globally
+  # already and has no wires here.
+  set rule_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] == "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire == "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      error "net [$net getName] has a non-default rule and wires, but no guide to route it again"
+    }
+    odb::dbWire_destroy $wire
+    incr rule_nets
+  }
+  puts "nets with a non-default rule, routed again on their guides: $rule_nets"
+
   filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
   set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
+  set prefix [file rootname $eco_result($mode)]
   detailed_route \
-    -output_drc $reports_dir/5_eco_drc.rpt \
+    -output_drc $reports_dir/${prefix}_drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -verbose 1
   # Rerouted nets can break the antenna ratio again: 11 nets in flow run 25.
-  repair_antennas_locally 5_eco
+  repair_antennas_locally $prefix
 } else {
   global_connect
 }
@@ -549,7 +766,7 @@ report_design_area
 save_design $eco_result($mode)
 
 # The extracted figures are a report only; sign-off extracts on its own.
-if {$mode == "func"} {
+if {$routes} {
   extract $eco_result($mode)
   puts "after the ECO, extracted:"
   report_worst_slack -max
