@@ -21,6 +21,12 @@ load_design $source_odb
 set_propagated_clock [all_clocks]
 
 write_def     $results_dir/final.def
+# The database is saved before extraction, which drops the router's patches
+# (127,580 in flow run 28). Saved after it, final.odb showed the router's
+# checker 7 Metal2 notches and 19,289 minimum-area pads that the DEF and the
+# GDS do not have. Sign-off and the own checks read the SPEF files for
+# parasitics.
+save_design final.odb
 # The netlist leaves out the cells that carry no logic.
 set physical_cells {}
 foreach lib [[ord::get_db] getLibs] {
@@ -51,10 +57,6 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# The database is written after extraction is read back, and is the one that
-# sign-off and the own checks take.
-save_design final.odb
 
 # ------------------------------------------------------------------------------
 # GDS stream
