@@ -38,6 +38,8 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 26    ``26_signoff.rst``           sign-off        -0.34 ns    -1.32 ns   -0.05 ns   368       0      2.61 mm2
 27    ``27_trials.rst``            ECO             n/a         n/a        n/a        781       0      n/a
 28    ``28_eco.rst``               sign-off        -0.05 ns    n/a        -0.06 ns   368       0      n/a
+29    ``29_trials.rst``            sign-off        +0.005 ns   0          +0.05 ns   368       0      n/a
+30    ``30_signoff.rst``           sign-off        +0.005 ns   0          +0.05 ns   368       0      2.61 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -68,6 +70,8 @@ project's own layout checks on that database, and run 12 stopped in global
 routing with overflow left.
 
 Run 01 gives the floorplan's macros and cells at 3 taps. Run 03 used the
-5-tap netlist in the earlier 2,360 um core. ``placed.png``, ``placed_units.png``
-and ``routed.png`` show run 26, ``ir_vdd.png`` and ``ir_vss.png`` its static
-drop (red at the worst drop of each rail).
+5-tap netlist in the earlier 2,360 um core. ``placed.png`` and
+``placed_units.png`` show the placement of runs 26 and 30 (the same
+database), ``routed.png`` shows run 30, and ``ir_vdd.png`` and
+``ir_vss.png`` its static drop (red at the worst drop of each rail).
+Run 29's figures are those of trial t1, whose ECO result equals run 30's.
