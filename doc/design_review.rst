@@ -103,12 +103,14 @@ No.   Failing case                                    Severity  Fix             
 ====  ==============================================  ========  ================================================  ==============================================
 C1    Core clock insertion 5.26 ns and skew 3.01 ns   high      open: clock gates move to their registers'        ``flow/checks/clock_tree.py``: 4.30 / 1.84 ns
       at the slow corner: the latest sinks are                  centre; quadrants, gates that end early and       in run 20, 3.99 / 1.37 ns in run 22 and 3.17 /
-      frame-store read registers on their gated                 leaves of spare flops alone get delay buffers     1.13 ns in run 26 (slow): insertion passes at
-      read clock across their macro, the earliest               up to the latest quadrant's median; the H-tree's  every corner, skew fails at slow and typical,
-      a spare flop on a shallow leaf                            branch buffers stand in columns clear of the      set by spare flops on distant leaves; tree
-                                                                macros, with corner buffers on the taps' rows     trials of runs 19, 24 and 27
-                                                                (run 22's west branch net went round two macros:
-                                                                1.2 ns); the root stays at the core centre
+      frame-store read registers on their gated                 leaves of spare flops alone get delay buffers     1.13 ns in run 26 (slow); in run 30 insertion
+      read clock across their macro, the earliest               up to the latest quadrant's median; the H-tree's  3.63 ns and skew 1.01 ns at slow, the latest
+      a spare flop on a shallow leaf                            branch buffers stand in columns clear of the      sinks behind a read gate whose parent net the
+                                                                macros, with corner buffers on the taps' rows     ECO's copies lengthened; signoff ``clocks``:
+                                                                (run 22's west branch net went round two macros:  clock-pin slew passes in run 30 (290 ps in
+                                                                1.2 ns); the root stays at the core centre; the   run 26); tree trials of runs 19, 24 and 27;
+                                                                ECO splits clock leaves by place where sink slew  ECO trials t3 and t4 of run 29 (3.54 and 3.51
+                                                                is over (f503bd0)                                 ns insertion)
 C2    74 read registers of the lowest frame-store     high      every register that takes a macro output into     floorplan check (``make check``, CI), which
       row stood across the macro from its pins: 462             D (read and self-test capture registers), or      fails any listed register more than 50 um off
       fF read nets, Metal4 crossings with the                   drives one macro's input from Q, is placed by     its pin edge (275 off on run 18's placement);
@@ -122,31 +124,35 @@ C3    In shift the link and SPI trees reach their     high      open: the link t
                                                                 the holds cost 4.3 ns of functional setup
 C4    Setup -1.35 ns on 14 persistence endpoints      high      the ECO repairs with the routed wires' extracted  signoff ``slack``: -0.66 ns in run 20, -1.56
       after extraction, +0.33 ns at placement                   parasitics (run 22's worst path had a nor3_1 on   ns in run 22; the persistence paths pass in
-                                                                108 fF and a hold buffer in it), and moves the    run 26, whose -0.34 ns lies on the receive
-                                                                scan lockup latches beside their loads; open on   inputs; run 27
-                                                                the receive inputs
+                                                                108 fF and a hold buffer in it), moves the scan   run 26, whose -0.34 ns lies on the receive
+                                                                lockup latches beside their loads, and repairs a  inputs; run 30 meets setup and hold in
+                                                                second time on its first round's routed wires     operation at every corner (+0.005 ns setup at
+                                                                                                                  slow); runs 27 and 29
 C5    The test_mode pad pin has 2.69 ns of slew,      medium    the scan stitch buffers test_mode in groups of    signoff ``electrical``: the pad pin is within
-      since repair runs under the functional case               eight as it does scan_en, and the placement       its limit in runs 20 and 22
-      analysis                                                  repair releases the pad pin's case as well as
-                                                                the port's
+      since repair runs under the functional case               eight as it does scan_en, and the placement       its limit in runs 20 and 22; run 30: 2 slew
+      analysis                                                  repair releases the pad pin's case as well as     and 3 load pins over at slow (55 and 22 in run
+                                                                the port's; the ECO sizes up drivers of pins      28), on cells with no larger size
+                                                                over their limits on the extracted wire
 C6    The antenna repair's second detailed route      medium    open: the global-route repair takes a ratio       signoff ``routing``, ``antenna`` and ``lvs``:
       doubled the router's violations (146 to 287)              margin of 50; Metal4 over the macros is closed    46 shorts and 1 antenna net in run 22; no
                                                                 to the detailed router; the diode pass takes      short, 4 antenna nets and no LVS short in run
                                                                 decap and fill out only round its gates; guides   26, whose routing stage still ended at 484
-                                                                that the antenna repairs mark congested are       violations after its diode pass (251 before)
-                                                                routed again; the ECO routes the nets left
-                                                                shorted inside a macro again round the macros
+                                                                that the antenna repairs mark congested are       violations after its diode pass (251 before);
+                                                                routed again; the ECO routes the nets left        run 30: no short, no open, 1 antenna net,
+                                                                shorted inside a macro again round the macros;    no router checker marker once final.odb keeps
+                                                                final.odb is saved before extraction (1c1afa1)    the patches, 8 M1.e markers (cause in run 29)
 C7    A placement density of 0.60 packs the logic     medium    a density of 0.40 was tried: the logic spread     placed pictures of flow run 19,
       into dense blobs while the east strip and                 over the east strip and the clock's spread        ``runs/placed_units.png``
       the south-west stay empty                                 narrowed, but global-route overflow rose from
                                                                 485 to 599 and setup at global route fell from
                                                                 -1.42 to -4.62 ns before repair, so 0.60 stays;
                                                                 the placement is pictured by unit
-C8    The ECO stage is not in ``make signoff``        medium    open: the ECO is a stage of ``make signoff``      run 26: router violations 0 after the ECO,
-                                                                (commit e295475), splits clock nets under copies  fanout misses 0, link port skew in operation
-                                                                of their driver and runs the diode pass; its      within the limit; 17 trunk nets open (signoff
-                                                                detailed route left 17 clock trunk nets with a    ``parasitics``, ``routing``, ``lvs``); trials
-                                                                non-default rule open in run 26, and those nets   in runs 23, 25 and 27; run 28 with f634f2d:
-                                                                are now routed again from scratch (f634f2d),      no open, LVS clean, link port skew 0.59 ns
-                                                                which moves the link port skew                    in operation
+C8    The ECO stage is not in ``make signoff``        medium    the ECO is a stage of ``make signoff`` (commit    run 26: router violations 0 after the ECO,
+                                                                e295475), splits clock nets under copies of       fanout misses 0, 17 trunk nets open; run 28
+                                                                their driver and runs the diode pass; the clock   with f634f2d: no open, LVS clean; run 30 with
+                                                                nets with a non-default rule are routed again     f503bd0: no open, no short, LVS and
+                                                                (f634f2d), on the routing stage's guides, and a   parasitics pass, router violations 0; open:
+                                                                second functional round repairs on the first      link port skew 0.66 ns in operation, the
+                                                                round's routed wires (f503bd0)                    receive end 0.79 ns after the transmit end
+                                                                                                                  (trial t2 of run 29)
 ====  ==============================================  ========  ================================================  ==============================================
