@@ -68,7 +68,7 @@ detailed_placement -max_displacement {1000 1000}
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
-# Metal4 over the macros
+# Metal4 over the macros, Metal1 round them
 # ------------------------------------------------------------------------------
 
 # An SRAM's Metal4 is two thirds supply columns and obstructions, with gaps
@@ -77,11 +77,22 @@ check_placement -verbose
 # into the supply columns: 221 of flow run 20's 247 router violations were
 # such shorts in the top 27 um of the lowest frame-store row. Metal4 over
 # every macro is closed to the detailed router as well.
+#
+# Metal1 is closed 0.1 um beyond every macro. The router keeps 0.18 um from
+# an obstruction, as from a minimum-width line, but the SRAMs' edge rails are
+# 0.6 um wide and M1.e asks 0.22 um beside them: a signal wire 0.20 um below
+# the middle frame-store row for 260 um was the M1.e marker of every run up
+# to flow run 30.
 set metal4 [[$db getTech] findLayer Metal4]
+set metal1 [[$db getTech] findLayer Metal1]
+set macro_margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] == "BLOCK"} {
     set box [$inst getBBox]
     odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block $metal1 \
+      [expr {[$box xMin] - $macro_margin}] [expr {[$box yMin] - $macro_margin}] \
+      [expr {[$box xMax] + $macro_margin}] [expr {[$box yMax] + $macro_margin}]
   }
 }
 
