@@ -140,7 +140,9 @@ C6    The antenna repair's second detailed route      medium    open: the global
                                                                 that the antenna repairs mark congested are       violations after its diode pass (251 before);
                                                                 routed again; the ECO routes the nets left        run 30: no short, no open, 1 antenna net,
                                                                 shorted inside a macro again round the macros;    no router checker marker once final.odb keeps
-                                                                final.odb is saved before extraction (1c1afa1)    the patches, 8 M1.e markers (cause in run 29)
+                                                                final.odb is saved before extraction (1c1afa1);   the patches, 8 M1.e markers (cause in run 29);
+                                                                Metal1 is closed 0.1 um round the macros in the   routing trial r1 of run 29: no M1.e pair at
+                                                                routing stage (beae6da)                           macros 2 and 3
 C7    A placement density of 0.60 packs the logic     medium    a density of 0.40 was tried: the logic spread     placed pictures of flow run 19,
       into dense blobs while the east strip and                 over the east strip and the clock's spread        ``runs/placed_units.png``
       the south-west stay empty                                 narrowed, but global-route overflow rose from

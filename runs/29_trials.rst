@@ -4,8 +4,10 @@ Run 29: ECO trials on the routed database
 
 The trials below ran outside ``make``, on the routing stage's database of
 run 26 (the same file that a clean run at commit f75e401 gives again), each
-in a folder of its own with 6 or 7 threads. They decided the ECO and finish
-changes that flow run 30 then ran in ``make signoff``. The sign-off
+in a folder of its own with 6 to 8 threads. They decided the ECO and finish
+changes that flow run 30 then ran in ``make signoff``. Trials t3, t4 and r1
+ran while run 30 was under way or after it, and r1 started from run 30's
+tree database. The sign-off
 command's checks named below ran on each trial's final database. Slacks
 quoted from the ECO's own sessions are two-corner readings and are
 estimates of sign-off's.
@@ -45,7 +47,7 @@ balanced the two ends at placement.
 ========
 
 ==========  ==========================================  ==============================================
-Trial       ECO variant                                 Result
+Trial       Variant                                     Result
 ==========  ==========================================  ==============================================
 t1          drivers sized on extracted slew; clock      sign-off on its final database: setup +0.005
             leaves regrouped by place; a second         ns and hold met in operation at every corner,
@@ -70,6 +72,8 @@ t1p         t1's ECO result saved as final.odb          sign-off routing check: 
 t4          t1 with far clock groups hung under new     see section 5
             buffers on their own leaf net, and t3's
             delay-buffer removal
+r1          routing stage with Metal1 closed 0.1 um     see section 6
+            round the macros
 ==========  ==========================================  ==============================================
 
 Trial t1 read, in its ECO sessions:
@@ -175,8 +179,22 @@ macro, the three nets that broke the new obstruction lost their wires, and
 the detailed router ran as in the ECO (44 minutes on two threads). It ended
 with no violation, and the M1.e rule found no marker at either macro edge
 on the rerouted Metal1. The fix belongs in the routing stage, where the
-obstruction stands before the first detailed route. No flow run has used
-it yet.
+obstruction stands before the first detailed route.
+
+Trial r1 ran the routing stage with the keep-out on run 30's tree
+database, with 8 threads. It ended as run 30's routing stage did:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 251.      (first route, iteration 8)
+   [INFO DRT-0199]   Number of violations = 484.      (after the diode pass)
+   [INFO ANT-0002] Found 4 net violations.            (run 30: 3)
+
+The M1.e rule on the routing stage's Metal1 (from its DEF) and the macros'
+own Metal1 found no marker along the lower edges of macros 2 and 3, against
+one pair of 259.6 um at 0.20 um below macro 2 in run 30's routing database.
+The routing stage now closes Metal1 0.1 um round every macro (commit
+beae6da). The ECO and the drc check have not run on it.
 
 7 Not checked
 =============

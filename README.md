@@ -29,7 +29,9 @@ Synthesis through the routing stage ran at commit f75e401. The routing
 stage's database came out identical to run 26's. The ECO stage ran at
 commit f503bd0, and the finish stage at 1c1afa1. The sign-off command, the
 hand-off and the own checks ran at ce54dbf, which changes only the pending
-list. The later commits hold records and documents and change no stage.
+list. Of the later commits, beae6da changes the routing stage (Metal1
+closed round the macros, for the M1.e markers); the others hold records
+and documents.
 
 The verdict was **SIGNOFF OPEN**, for the first time: 22 checks passed,
 and routing, antenna, drc, slack, clocks and electrical stayed open under
@@ -149,9 +151,11 @@ stages as in `runs/30_signoff.rst`).
 - **DRC M1.e.** Metal1 signal wires run 0.20 um below the 0.60 um edge
   rails of frame-store macros 2 and 3, where 0.22 um is needed, because
   the router holds the macros' Metal1 obstruction to the minimum spacing.
-  A Metal1 keep-out of 0.1 um round the macros, tried on a copy of run
-  28's ECO database, cleared every marker there (run 29, section 6). It
-  belongs in the routing stage, and no flow run has used it yet.
+  A Metal1 keep-out of 0.1 um round the macros cleared every marker on a
+  copy of run 28's ECO database and in a routing-stage trial on run 30's
+  tree database, whose violations stayed as in run 30 (run 29, section 6).
+  The routing stage carries it since commit beae6da, the only stage change
+  after run 30. No `make signoff` has run it yet.
 - **Electrical and antenna.** The pins left over their limits sit on cells
   with no larger size. One antenna net (ratio 326 on Metal2) is left after
   the ECO's diode pass.
