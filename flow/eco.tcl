@@ -277,7 +277,36 @@ proc group_centre {group} {
 # it goes to that centre when it stands more than max_reach away. Where the
 # input net has no room for the copies, every group hangs under a new buffer
 # of the driver's size.
+#
+# A clock gate drives its tree's first buffer from a cell of the smallest
+# size (sg13g2_slgcp_1). A copy of that buffer at a group 250 um away loads
+# the gate with the wire: 0.67 ns of slew and 0.60 ns of delay at the gate
+# of the latest sinks in flow run 30, the self-test read registers of
+# frame-store macro 3, where the plain buffer's sibling branches run at
+# 0.1 ns. Before a copy goes on a net that a gate drives, the gate's loads
+# move to a buffer of the driver's size beside the gate, and the copies hang
+# on that buffer's net.
 set max_reach [expr {150 * $dbu}]
+set gate_buffers 0
+proc buffer_gate_output {feed master prefix} {
+  global block gate_buffers
+  set gate [$feed getInst]
+  set net [$feed getNet]
+  set buffer [odb::dbInst_create $block $master ${prefix}_gate_buffer]
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${prefix}_gate]
+  $out setSigType CLOCK
+  foreach iterm [loads_of $net] {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  incr gate_buffers
+  return $out
+}
+
 proc hang_groups {net groups prefix move} {
   global block max_fanout max_reach moved_cells
   set driver_inst [[driver_of $net] getInst]
@@ -285,6 +314,12 @@ proc hang_groups {net groups prefix move} {
   set input_net [[$driver_inst findITerm A] getNet]
   set copies [expr {$input_net != "NULL" &&
                     [llength [loads_of $input_net]] + [llength $groups] - 1 <= $max_fanout}]
+  if {$copies && [llength $groups] > 1} {
+    set feed [driver_of $input_net]
+    if {$feed != "NULL" && [string match sg13g2_*lgcp* [[[$feed getInst] getMaster] getName]]} {
+      set input_net [buffer_gate_output $feed $master $prefix]
+    }
+  }
 
   lassign [centre_of [$driver_inst getBBox]] driver_x driver_y
   set kept 0
@@ -358,7 +393,7 @@ if {$mode == "func"} {
       [hang_groups $net $groups eco_clock_split_$clock_splits 0]"
     incr clock_splits
   }
-  puts "clock nets split: $clock_splits"
+  puts "clock nets split: $clock_splits; clock gates given an output buffer: $gate_buffers"
 
   # Scan lockup latches stand beside the last flop of the domain before them
   # (flow/scan_stitch.tcl), and their Q wire runs to the next domain's flop:
@@ -505,6 +540,7 @@ proc size_up_drivers {} {
   global block
   set db [ord::get_db]
   set swapped 0
+  set unsized [dict create]
   for {set pass 1} {$pass <= 4} {incr pass} {
     set pins [electrical_violators]
     set done [dict create]
@@ -537,6 +573,7 @@ proc size_up_drivers {} {
       }
       if {$bigger == "NULL"} {
         lappend left "$name ($master)"
+        dict set unsized [$inst getName] [list $inst [sta::sta_to_db_net [get_nets -of_objects $driver]]]
         continue
       }
       $inst swapMaster $bigger
@@ -551,6 +588,33 @@ proc size_up_drivers {} {
   foreach name $left {
     puts "  left: $name"
   }
+
+  # A driver that has no larger size gets a buffer of the largest size on
+  # its output, which takes over all its loads (flow run 30 left a nand3_1 at
+  # 2.55 ns of slew, a dlygate4sd3_1 at 351 fF and two sdfrbpq_2 write-data
+  # registers at 632 fF). The buffer stands beside a driver that is a gate or
+  # a register, so that the driver sees one pin; beside a buffer it stands
+  # halfway to its loads, so that the wire is cut in two.
+  global mode
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  dict for {name entry} $unsized {
+    lassign $entry inst db_net
+    set net [$db_net getName]
+    lassign [centre_of [$inst getBBox]] x y
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lassign [group_centre [loads_of $db_net]] load_x load_y
+      set x [expr {($x + $load_x) / 2}]
+      set y [expr {($y + $load_y) / 2}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_${mode}_drive_${inserted}_buffer -net_name eco_${mode}_drive_$inserted
+    puts "drive: eco_${mode}_drive_${inserted}_buffer after $name ([[$inst getMaster] getName]) on $net"
+    incr inserted
+  }
+  puts "buffers after drivers with no larger size: $inserted"
+  return $inserted
 }
 
 # Clock pins whose slew is over max_clock_slew at the slow corner. Sign-off
@@ -611,6 +675,48 @@ proc span_groups {loads span} {
   return [concat [span_groups $first $span] [span_groups $second $span]]
 }
 
+# Clock pins of registers and macros below a net, through buffers,
+# inverters and clock gates
+proc clock_pins_below {net} {
+  set pins {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set current [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$current == "NULL"} {
+      continue
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_|lgcp} [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst getFirstOutput] getNet]
+      } elseif {[[$iterm getMTerm] getSigType] == "CLOCK" ||
+                [[$iterm getMTerm] getName] in {CLK GATE_N A_CLK B_CLK}} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+# Late arrival at the slow corner (max) or early arrival at the fast corner
+# (min), both corners being loaded
+proc mean_arrival {pins bound} {
+  if {[llength $pins] == 0} {
+    error "no clock pin to average"
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_${bound}_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A buffer's loads go to its input net, and the buffer and its output net go.
+
 if {$routes} {
   # Clock leaves whose sinks stand far from their buffer or from each other
   # (flow run 28: a leaf buffer 800 um from its four flops, and leaves that
@@ -629,13 +735,86 @@ if {$routes} {
       [hang_groups $net $groups eco_${mode}_reach_$clock_reach 1]"
     incr clock_reach
   }
-  puts "clock nets regrouped for slew: $clock_reach"
+  puts "clock nets regrouped for slew: $clock_reach; clock gates given an output buffer: $gate_buffers"
+
+  # Link port registers, in the second round. The tree stage balanced the
+  # receive end against the transmit end at placement; with routed wires
+  # the transmit registers came out 0.73 to 0.79 ns ahead of the receive
+  # registers at slow (flow run 30), so that a transmit register stood
+  # 0.66 ns from the port registers' mean (0.5 allowed). Buffers go ahead of
+  # the transmit tap, one at a time, while the gap at the slow and the fast
+  # corner both stay above half a buffer.
+  #
+  # The tap also clocks the scan lockup latch that joins the link chain to
+  # the SPI chain, whose output drives an SPI flop's scan data pin directly.
+  # Delayed with the tap, that path missed setup in operation by 0.69 ns
+  # (flow run 29, trial t2). The latch therefore first moves to a buffer of
+  # its own on the tap's input net, ahead of the delay buffers. Its clock
+  # then comes earlier than the transmit register that feeds it, which
+  # widens the latch's hold margin; it opens half a cycle after that
+  # register launches.
+  set link_delays 0
+  set lockup_clocks 0
+  if {$mode == "final"} {
+    set north_buffer [$block findInst link_clock_north_buffer]
+    if {$north_buffer == "NULL"} {
+      error "link clock: no link_clock_north_buffer"
+    }
+    foreach pin [clock_pins_below [[$north_buffer findITerm X] getNet]] {
+      set latch [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![string match scan_lockup_* [$latch getName]]} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block [$north_buffer getMaster] eco_${mode}_lockup_clock_buffer_$lockup_clocks]
+      $buffer setLocation {*}[$north_buffer getLocation]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block eco_${mode}_lockup_clock_$lockup_clocks]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$north_buffer findITerm A] getNet]
+      [$buffer findITerm X] connect $net
+      set gate [$latch findITerm [get_property $pin name]]
+      $gate disconnect
+      $gate connect $net
+      puts "link clock: [$latch getName] clocked ahead of the transmit tap"
+      incr lockup_clocks
+    }
+    set north_pins   [clock_pins_below [[$north_buffer findITerm X] getNet]]
+    set receive_pins [concat [clock_pins_below [$block findNet link_clock_south]] \
+                             [clock_pins_below [$block findNet link_clock_gates]]]
+    while {$link_delays < 8} {
+      set gap_slow [expr {[mean_arrival $receive_pins max] - [mean_arrival $north_pins max]}]
+      set gap_fast [expr {[mean_arrival $receive_pins min] - [mean_arrival $north_pins min]}]
+      puts [format "link clock: receive registers %.3f ns (slow) and %.3f ns (fast) after the transmit registers" \
+        $gap_slow $gap_fast]
+      set upstream [[$north_buffer findITerm A] getNet]
+      set buffer [odb::dbInst_create $block [$north_buffer getMaster] eco_${mode}_link_delay_buffer_$link_delays]
+      $buffer setLocation {*}[$north_buffer getLocation]
+      $buffer setPlacementStatus PLACED
+      set delayed [odb::dbNet_create $block eco_${mode}_link_delay_$link_delays]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm X] connect $delayed
+      [$north_buffer findITerm A] disconnect
+      [$north_buffer findITerm A] connect $delayed
+      set step_slow [expr {$gap_slow - ([mean_arrival $receive_pins max] - [mean_arrival $north_pins max])}]
+      set step_fast [expr {$gap_fast - ([mean_arrival $receive_pins min] - [mean_arrival $north_pins min])}]
+      if {$gap_slow < $step_slow / 2 || $gap_fast < $step_fast / 2} {
+        [$north_buffer findITerm A] disconnect
+        [$north_buffer findITerm A] connect $upstream
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delayed
+        break
+      }
+      incr link_delays
+    }
+    puts "link clock: delay buffers added ahead of the transmit tap: $link_delays"
+  }
   global_connect
   settle
   # The resizer stops on nets that were made after the extracted
   # parasitics were read (EST-0104), so the changed nets lose their wires
   # and the saved result is extracted again.
-  if {$clock_reach > 0} {
+  if {$clock_reach + $link_delays + $lockup_clocks > 0} {
     puts "nets without wires after the regrouping: [drop_changed_wires]"
     save_design 5_2_eco_${mode}_regrouped.odb
     estimate_parasitics -placement
@@ -652,10 +831,22 @@ if {$routes} {
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_pins u_pad_test_mode/p2c]
   repair_design -slew_margin 10 -cap_margin 10
-  size_up_drivers
+  set drive_buffers [size_up_drivers]
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_pins u_pad_test_mode/p2c]
   settle
+  # As after the regrouping: the nets that the buffers cut lose their wires,
+  # and the saved result is extracted again before the timing repair.
+  if {$drive_buffers > 0} {
+    puts "nets without wires after the drive buffers: [drop_changed_wires]"
+    save_design 5_2_eco_${mode}_driven.odb
+    estimate_parasitics -placement
+    extract 5_2_eco_${mode}_driven.odb
+    puts "after the drive buffers, extracted parasitics:"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators
+  }
 
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
   settle
@@ -757,7 +948,12 @@ if {$routes} {
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -verbose 1
   # Rerouted nets can break the antenna ratio again: 11 nets in flow run 25.
-  repair_antennas_locally $prefix
+  # One pass left a frame-store read register's net over the ratio in flow
+  # run 30 (326 at Metal2, 200 allowed), so a net left over gets a second
+  # pass.
+  if {[repair_antennas_locally $prefix] > 0} {
+    repair_antennas_locally ${prefix}_second
+  }
 } else {
   global_connect
 }
