@@ -848,7 +848,14 @@ if {$routes} {
     report_check_types -max_slew -max_capacitance -violators
   }
 
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+  # The second round's changed nets are routed after its repair, on
+  # placement parasitics until then. They cost the frame-store read path
+  # 0.19 ns in trial g2 of flow run 31 (+0.05 ns after the repair, -0.14 ns
+  # extracted), where a word-select nand3_1 with no larger size drives
+  # 59 fF; run 30 ended on the same path at +0.005 ns. The second round
+  # therefore repairs to a margin of 0.15 ns, the first to 0.02 ns.
+  array set setup_margin {func 0.02 final 0.15}
+  repair_timing -setup -setup_margin $setup_margin($mode) -repair_tns 100
   settle
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
   settle
