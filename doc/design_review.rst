@@ -96,7 +96,9 @@ The findings below were found by reading the records and pictures of flow
 run 18. Flow run 19 holds the placement and tree trials that decided the
 fixes, flow runs 20, 22 and 26 ran ``make signoff`` (run 22 is release 1.0),
 flow run 23 holds the diode-pass and ECO trials on run 22's database, and
-flow run 27 the tree, routing and ECO trials behind run 26.
+flow run 27 the tree, routing and ECO trials behind run 26. Flow runs 29
+and 31 hold the ECO trials behind runs 30 and 32, both ``make signoff``
+runs.
 
 ====  ==============================================  ========  ================================================  ==============================================
 No.   Failing case                                    Severity  Fix                                               Covered by
@@ -110,7 +112,10 @@ C1    Core clock insertion 5.26 ns and skew 3.01 ns   high      open: clock gate
                                                                 (run 22's west branch net went round two macros:  clock-pin slew passes in run 30 (290 ps in
                                                                 1.2 ns); the root stays at the core centre; the   run 26); tree trials of runs 19, 24 and 27;
                                                                 ECO splits clock leaves by place where sink slew  ECO trials t3 and t4 of run 29 (3.54 and 3.51
-                                                                is over (f503bd0)                                 ns insertion)
+                                                                is over (f503bd0); a clock gate whose tree gets   ns insertion); trial g2 of run 31: insertion
+                                                                copies of its first buffer drives a buffer of     3.31 / 2.20 / 1.58 ns, skew 0.67 / 0.48 /
+                                                                that size beside it (8eab0de)                     0.37 ns, spare flops at both ends; run 32:
+                                                                                                                  see ``runs/32_signoff.rst``
 C2    74 read registers of the lowest frame-store     high      every register that takes a macro output into     floorplan check (``make check``, CI), which
       row stood across the macro from its pins: 462             D (read and self-test capture registers), or      fails any listed register more than 50 um off
       fF read nets, Metal4 crossings with the                   drives one macro's input from Q, is placed by     its pin edge (275 off on run 18's placement);
@@ -127,12 +132,16 @@ C4    Setup -1.35 ns on 14 persistence endpoints      high      the ECO repairs 
                                                                 108 fF and a hold buffer in it), moves the scan   run 26, whose -0.34 ns lies on the receive
                                                                 lockup latches beside their loads, and repairs a  inputs; run 30 meets setup and hold in
                                                                 second time on its first round's routed wires     operation at every corner (+0.005 ns setup at
-                                                                                                                  slow); runs 27 and 29
+                                                                (the second round to a 0.15 ns margin,            slow); runs 27 and 29; run 32: -0.20 ns on two
+                                                                c412252)                                          clock-gate enables behind buf_1 fanout buffers
+                                                                                                                  that the second round added and then routed
 C5    The test_mode pad pin has 2.69 ns of slew,      medium    the scan stitch buffers test_mode in groups of    signoff ``electrical``: the pad pin is within
       since repair runs under the functional case               eight as it does scan_en, and the placement       its limit in runs 20 and 22; run 30: 2 slew
       analysis                                                  repair releases the pad pin's case as well as     and 3 load pins over at slow (55 and 22 in run
                                                                 the port's; the ECO sizes up drivers of pins      28), on cells with no larger size
-                                                                over their limits on the extracted wire
+                                                                over their limits on the extracted wire, and      run 32: 1 slew pin and 3 load pins at slow,
+                                                                puts a buf_16 after a driver that has no larger   the load pins on the second round's fanout
+                                                                size (8eab0de)                                    buffers
 C6    The antenna repair's second detailed route      medium    open: the global-route repair takes a ratio       signoff ``routing``, ``antenna`` and ``lvs``:
       doubled the router's violations (146 to 287)              margin of 50; Metal4 over the macros is closed    46 shorts and 1 antenna net in run 22; no
                                                                 to the detailed router; the diode pass takes      short, 4 antenna nets and no LVS short in run
@@ -142,7 +151,8 @@ C6    The antenna repair's second detailed route      medium    open: the global
                                                                 shorted inside a macro again round the macros;    no router checker marker once final.odb keeps
                                                                 final.odb is saved before extraction (1c1afa1);   the patches, 8 M1.e markers (cause in run 29);
                                                                 Metal1 is closed 0.1 um round the macros in the   routing trial r1 of run 29: no M1.e pair at
-                                                                routing stage (beae6da)                           macros 2 and 3
+                                                                routing stage (beae6da); a net left over the      macros 2 and 3; run 32: 0 antenna nets,
+                                                                ratio gets a second diode pass (8eab0de)          drc as in ``runs/32_signoff.rst``
 C7    A placement density of 0.60 packs the logic     medium    a density of 0.40 was tried: the logic spread     placed pictures of flow run 19,
       into dense blobs while the east strip and                 over the east strip and the clock's spread        ``runs/placed_units.png``
       the south-west stay empty                                 narrowed, but global-route overflow rose from
@@ -155,6 +165,8 @@ C8    The ECO stage is not in ``make signoff``        medium    the ECO is a sta
                                                                 nets with a non-default rule are routed again     f503bd0: no open, no short, LVS and
                                                                 (f634f2d), on the routing stage's guides, and a   parasitics pass, router violations 0; open:
                                                                 second functional round repairs on the first      link port skew 0.66 ns in operation, the
-                                                                round's routed wires (f503bd0)                    receive end 0.79 ns after the transmit end
-                                                                                                                  (trial t2 of run 29)
+                                                                round's routed wires (f503bd0); the second        receive end 0.79 ns after the transmit end
+                                                                round delays the link clock's transmit tap        (trial t2 of run 29); run 32: link port skew
+                                                                after moving the scan lockup latch on it to a     in operation passes, setup -0.20 ns (see C4)
+                                                                buffer of its own (8eab0de)
 ====  ==============================================  ========  ================================================  ==============================================

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 31: ECO trials on run 30's routed database
-=============================================
+==============================================
 
 The trials below ran outside ``make``, each in a folder of its own with 4
 to 7 threads, on the databases of flow run 30 (routing stage at commit

@@ -40,6 +40,8 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 28    ``28_eco.rst``               sign-off        -0.05 ns    n/a        -0.06 ns   368       0      n/a
 29    ``29_trials.rst``            sign-off        +0.005 ns   0          +0.05 ns   368       0      n/a
 30    ``30_signoff.rst``           sign-off        +0.005 ns   0          +0.05 ns   368       0      2.61 mm2
+31    ``31_trials.rst``            ECO             -0.14 ns    n/a        +0.04 ns   n/a       0      n/a
+32    ``32_signoff.rst``           sign-off        -0.197 ns   -0.31 ns   +0.045 ns  n/a       0      2.62 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -72,6 +74,10 @@ routing with overflow left.
 Run 01 gives the floorplan's macros and cells at 3 taps. Run 03 used the
 5-tap netlist in the earlier 2,360 um core. ``placed.png`` and
 ``placed_units.png`` show the placement of runs 26 and 30 (the same
-database), ``routed.png`` shows run 30, and ``ir_vdd.png`` and
+database), ``routed.png`` showed run 30 until run 32, and ``ir_vdd.png`` and
 ``ir_vss.png`` its static drop (red at the worst drop of each rail).
 Run 29's figures are those of trial t1, whose ECO result equals run 30's.
+Run 31's figures are trial g2's (sign-off's slack checks on its final
+database; g3 read +0.12 ns of setup in its own extracted session). Run
+32's WNS and hold are sign-off's, its TNS the ECO's extracted session's,
+and ``routed.png`` now shows run 32.
