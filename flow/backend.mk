@@ -69,9 +69,10 @@ finish:      $(R)/final.odb
 # ECO
 # ------------------------------------------------------------------------------
 
-# The ECO repairs the routed database in three sessions, scan shift first,
-# then operation, then operation again on the first round's routed wires
-# (flow/eco.tcl), and the finish stage streams its result.
+# The ECO repairs the routed database in four sessions, scan shift first,
+# then operation, then operation twice again, each time on the round
+# before's routed wires (flow/eco.tcl), and the finish stage streams its
+# result.
 $(eval $(call stamp,5_2_eco,flow/eco.tcl flow/antenna_local.tcl constraints/shift.sdc $(COMMON),$(STAMP_DIR)/5_route.sha))
 
 $(R)/5_eco.odb: $(STAMP_DIR)/5_2_eco.sha | $(R)/5_route.odb
@@ -79,8 +80,10 @@ $(R)/5_eco.odb: $(STAMP_DIR)/5_2_eco.sha | $(R)/5_route.odb
 	  -log $(LOG_DIR)/5_2_eco_shift.log flow/eco.tcl
 	ECO_MODE=func $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
 	  -log $(LOG_DIR)/5_3_eco_func.log flow/eco.tcl
-	ECO_MODE=final $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
-	  -log $(LOG_DIR)/5_4_eco_final.log flow/eco.tcl
+	ECO_MODE=second $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	  -log $(LOG_DIR)/5_4_eco_second.log flow/eco.tcl
+	ECO_MODE=third $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	  -log $(LOG_DIR)/5_5_eco_third.log flow/eco.tcl
 
 $(eval $(call stage,6_finish,finish,5_2_eco,$(R)/5_eco.odb,$(R)/final.odb))
 

@@ -3,20 +3,29 @@
 # Timing and electrical ECO on the routed database
 # ==============================================================================
 
-# The stage runs three times, in sessions of their own, because a session
+# The stage runs four times, in sessions of their own, because a session
 # holds one constraint set and one round of routing:
-#   ECO_MODE=shift  5_route.odb       -> 5_2_eco_shift.odb  hold in scan shift
-#   ECO_MODE=func   5_2_eco_shift.odb -> 5_2_eco_func.odb   clock fanout and
-#                                                           reach, slew, setup
-#                                                           and hold in
-#                                                           operation, routing
-#   ECO_MODE=final  5_2_eco_func.odb  -> 5_eco.odb          a second round of
-#                                                           slew, setup and hold
-#                                                           on the first round's
-#                                                           routed wires
-# The second round exists because the first repairs its changed nets on
-# placement parasitics: once routed, they lost 0.10 ns of setup and 0.19 ns
-# of hold in flow run 28 (from +0.05 to -0.05 ns, and from +0.05 to -0.14).
+#   ECO_MODE=shift  5_route.odb         -> 5_2_eco_shift.odb   hold in scan
+#                                                              shift
+#   ECO_MODE=func   5_2_eco_shift.odb   -> 5_2_eco_func.odb    clock fanout
+#                                                              and reach, slew,
+#                                                              setup and hold
+#                                                              in operation,
+#                                                              routing
+#   ECO_MODE=second 5_2_eco_func.odb    -> 5_2_eco_second.odb  a second round
+#                                                              of slew, setup
+#                                                              and hold, and the
+#                                                              link clock's
+#                                                              transmit tap
+#   ECO_MODE=third  5_2_eco_second.odb  -> 5_eco.odb           a third round
+#                                                              of slew, setup
+#                                                              and hold
+# Each later round repairs on the routed wires of the round before it,
+# because a round repairs its changed nets on placement parasitics: once
+# routed, they lost 0.10 ns of setup and 0.19 ns of hold in flow run 28
+# (from +0.05 to -0.05 ns, and from +0.05 to -0.14), 0.86 ns of setup after
+# the first round of flow run 32 (+0.12 to -0.74 ns) and 0.36 ns after its
+# second (+0.16 to -0.20 ns), where the third round was missing.
 # Repair reads the routed wires' extracted parasitics, and nets that the
 # repair changes take placement parasitics from then on. Global-route
 # parasitics cannot serve: the global router does not route nets that keep
@@ -25,20 +34,20 @@
 # database left setup at -1.42 ns (flow run 25): the worst path's long
 # routed wires, 108 fF on a nor3_1, do not show in those estimates. Cells
 # that a session adds or resizes lose the wires of their nets, and the
-# functional session routes every net without wires again, with the rest
-# left in place. It extracts the result for its closing report.
+# functional sessions route every net without wires again, with the rest
+# left in place. Each extracts its result for its closing report.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/antenna_local.tcl
 
 set mode $::env(ECO_MODE)
-array set eco_source {shift 5_route.odb       func 5_2_eco_shift.odb final 5_2_eco_func.odb}
-array set eco_result {shift 5_2_eco_shift.odb func 5_2_eco_func.odb  final 5_eco.odb}
+array set eco_source {shift 5_route.odb       func 5_2_eco_shift.odb second 5_2_eco_func.odb   third 5_2_eco_second.odb}
+array set eco_result {shift 5_2_eco_shift.odb func 5_2_eco_func.odb  second 5_2_eco_second.odb third 5_eco.odb}
 if {![info exists eco_source($mode)]} {
-  error "ECO_MODE must be shift, func or final, not $mode"
+  error "ECO_MODE must be shift, func, second or third, not $mode"
 }
-# The two functional sessions repair and route alike.
-set routes [expr {$mode in {func final}}]
+# The three functional sessions repair and route alike.
+set routes [expr {$mode in {func second third}}]
 if {$mode == "shift"} {
   set ::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] shift.sdc]
 }
@@ -48,6 +57,13 @@ puts "ECO in $mode mode on $eco_source($mode) with [file tail $::env(SDC_FILE)]"
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
+
+# Repair uses no buffer of the smallest size. A round sizes and places its
+# buffers on placement parasitics, and its routed wires come later: in flow
+# run 32 an sg13g2_buf_1 fanout buffer that the second round added drove
+# 278 fF over 10 loads once routed, with 1.74 ns of slew, on the path that
+# missed setup by 0.20 ns, and two others stood over their load limit.
+set_dont_use [get_lib_cells sg13g2_buf_1]
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -754,8 +770,9 @@ if {$routes} {
   # widens the latch's hold margin; it opens half a cycle after that
   # register launches.
   set link_delays 0
+  set link_trials 0
   set lockup_clocks 0
-  if {$mode == "final"} {
+  if {$mode == "second"} {
     set north_buffer [$block findInst link_clock_north_buffer]
     if {$north_buffer == "NULL"} {
       error "link clock: no link_clock_north_buffer"
@@ -796,6 +813,7 @@ if {$routes} {
       [$buffer findITerm X] connect $delayed
       [$north_buffer findITerm A] disconnect
       [$north_buffer findITerm A] connect $delayed
+      incr link_trials
       set step_slow [expr {$gap_slow - ([mean_arrival $receive_pins max] - [mean_arrival $north_pins max])}]
       set step_fast [expr {$gap_fast - ([mean_arrival $receive_pins min] - [mean_arrival $north_pins min])}]
       if {$gap_slow < $step_slow / 2 || $gap_fast < $step_fast / 2} {
@@ -813,8 +831,10 @@ if {$routes} {
   settle
   # The resizer stops on nets that were made after the extracted
   # parasitics were read (EST-0104), so the changed nets lose their wires
-  # and the saved result is extracted again.
-  if {$clock_reach + $link_delays + $lockup_clocks > 0} {
+  # and the saved result is extracted again. A delay buffer that was tried
+  # and taken out again counts too: with none kept, the resizer stopped on
+  # its net (a repeated second round on flow run 32's database, trial g4).
+  if {$clock_reach + $link_trials + $lockup_clocks > 0} {
     puts "nets without wires after the regrouping: [drop_changed_wires]"
     save_design 5_2_eco_${mode}_regrouped.odb
     estimate_parasitics -placement
@@ -848,13 +868,15 @@ if {$routes} {
     report_check_types -max_slew -max_capacitance -violators
   }
 
-  # The second round's changed nets are routed after its repair, on
-  # placement parasitics until then. They cost the frame-store read path
-  # 0.19 ns in trial g2 of flow run 31 (+0.05 ns after the repair, -0.14 ns
+  # A round's changed nets are routed after its repair, on placement
+  # parasitics until then. They cost the frame-store read path 0.19 ns in
+  # trial g2 of flow run 31 (+0.05 ns after the repair, -0.14 ns
   # extracted), where a word-select nand3_1 with no larger size drives
-  # 59 fF; run 30 ended on the same path at +0.005 ns. The second round
-  # therefore repairs to a margin of 0.15 ns, the first to 0.02 ns.
-  array set setup_margin {func 0.02 final 0.15}
+  # 59 fF, and the second round of flow run 32 0.36 ns. The second round
+  # therefore repairs to a margin of 0.15 ns, and the third, which changes
+  # only what the second round's routed wires still show, to 0.10 ns; the
+  # first round repairs to 0.02 ns, since two rounds follow it.
+  array set setup_margin {func 0.02 second 0.15 third 0.10}
   repair_timing -setup -setup_margin $setup_margin($mode) -repair_tns 100
   settle
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
