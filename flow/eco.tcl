@@ -17,9 +17,11 @@
 #                                                              and hold, and the
 #                                                              link clock's
 #                                                              transmit tap
-#   ECO_MODE=third  5_2_eco_second.odb  -> 5_eco.odb           a third round
-#                                                              of slew, setup
-#                                                              and hold
+#   ECO_MODE=third  5_2_eco_second.odb  -> 5_eco.odb           core clock
+#                                                              levelling, and a
+#                                                              third round of
+#                                                              slew, setup and
+#                                                              hold
 # Each later round repairs on the routed wires of the round before it,
 # because a round repairs its changed nets on placement parasitics: once
 # routed, they lost 0.10 ns of setup and 0.19 ns of hold in flow run 28
@@ -827,6 +829,455 @@ if {$routes} {
     }
     puts "link clock: delay buffers added ahead of the transmit tap: $link_delays"
   }
+
+  # ----------------------------------------------------------------------------
+  # Third round: core clock levelling on routed wires
+  # ----------------------------------------------------------------------------
+
+  # Flow run 32 ended with the core clock's sinks 0.67 ns apart at slow
+  # (0.6 allowed; flow/checks/clock_tree.py). At the late end stood the read
+  # registers of frame-store macro 3, persistence and BIST alike (up to
+  # 3.28 ns), whose read gates took a delay buffer from the tree stage and
+  # an output buffer from the first ECO round, and write-data registers on
+  # copies of a leaf that the first round placed at them (3.26 ns); at the
+  # early end stood the input FIFO's read-side registers on two leaves of
+  # tap 0 (2.62 ns); and spare flops sat at both ends, on whatever leaf was
+  # nearest. Here, on the second round's routed wires, the spread is
+  # levelled in four steps, each judged at slow, where it is widest, and on
+  # the core clock's own registers only:
+  # - a gate whose registers come late loses the delay buffer ahead of its
+  #   clock pin, when its enable keeps a setup margin of that buffer's delay
+  #   and 0.1 ns more;
+  # - a leaf whose registers come late moves up one level, onto the input
+  #   net of the buffer that feeds it, when that net has room under the
+  #   fanout limit and the registers' inputs keep a setup margin of the
+  #   level's delay and 0.1 ns more;
+  # - a leaf of a tap, or a gate, whose registers all come early gets a delay
+  #   buffer ahead of it, when the paths from those registers keep a setup
+  #   margin of 0.3 ns;
+  # - spare flops outside the spread move to the nearest leaf of a tap,
+  #   within 300 um, whose registers arrive inside it and that has room,
+  #   or, late ones, up to the input net of their own leaf's buffer.
+  # A trial on flow run 32's ECO database (trial g6) took the spread from
+  # 2.622 to 3.282 ns to 2.622 to 3.132 ns before its repair. The setup and
+  # hold repair below then reads the result.
+  set levelled 0
+  if {$mode == "third"} {
+    set level_spread 0.55
+    set level_master sg13g2_buf_8
+
+    # Clock pins of the registers that only the core clock reaches, as the
+    # clock-tree check counts them, with the macros' clock pins.
+    proc core_sinks {} {
+      set foreign [dict create]
+      foreach other [all_clocks] {
+        if {[get_full_name $other] != "core_clk"} {
+          foreach pin [all_registers -edge_triggered -clock $other -clock_pins] {
+            dict set foreign [get_full_name $pin] 1
+          }
+        }
+      }
+      set sinks {}
+      foreach pin [all_registers -edge_triggered -clock [get_clocks core_clk] -clock_pins] {
+        if {![dict exists $foreign [get_full_name $pin]]} {
+          lappend sinks $pin
+        }
+      }
+      foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+        foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+          set pin [get_pins -quiet [get_full_name $cell]/$name]
+          if {[llength $pin] == 1} {
+            lappend sinks $pin
+          }
+        }
+      }
+      return $sinks
+    }
+    proc spread_of {sinks} {
+      set lo {}
+      set hi {}
+      foreach pin $sinks {
+        if {[string match spare_* [get_full_name $pin]]} {
+          continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$lo == {} || $arrival < $lo} { set lo $arrival }
+        if {$hi == {} || $arrival > $hi} { set hi $arrival }
+      }
+      return [list $lo $hi]
+    }
+    proc arrivals_of {pins} {
+      set values {}
+      foreach pin $pins {
+        lappend values [get_property $pin arrival_max_rise]
+      }
+      return $values
+    }
+    # Worst setup slack of the paths that start at the registers of a set
+    # of clock pins
+    proc launch_slack {pins} {
+      set worst {}
+      foreach pin $pins {
+        foreach q [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+          set slack [get_property $q slack_max]
+          if {$slack != "" && $slack < 1e20 && ($worst == {} || $slack < $worst)} {
+            set worst $slack
+          }
+        }
+      }
+      return [expr {$worst == {} ? 1e30 : $worst}]
+    }
+
+    set sinks [core_sinks]
+    set core_names [dict create]
+    foreach pin $sinks {
+      dict set core_names [get_full_name $pin] 1
+    }
+    # The core clock's registers among a set of clock pins, spare flops
+    # aside; other domains' registers below a gate are left alone.
+    proc core_only {pins} {
+      upvar #0 core_names names
+      set kept {}
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[dict exists $names $name] && ![string match spare_* $name]} {
+          lappend kept $pin
+        }
+      }
+      return $kept
+    }
+    lassign [spread_of $sinks] lo hi
+    puts [format "core clock before levelling: %.3f to %.3f ns at slow, %d sinks" $lo $hi [llength $sinks]]
+
+    # Late gates
+    set bypassed 0
+    foreach inst [$block getInsts] {
+      if {![string match *lgcp* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pins [core_only [clock_pins_below [[$inst findITerm GCLK] getNet]]]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      while {1} {
+        set values [arrivals_of $pins]
+        set early [tcl::mathfunc::min {*}$values]
+        set late  [tcl::mathfunc::max {*}$values]
+        if {$late <= $lo + $level_spread} {
+          break
+        }
+        set chain [driver_of [[$inst findITerm CLK] getNet]]
+        if {$chain == "NULL" || ![string match *_delay_buffer_* [[$chain getInst] getName]]} {
+          break
+        }
+        set buffer [$chain getInst]
+        set name [$buffer getName]
+        set step [expr {[get_property [get_pins $name/X] arrival_max_rise] -
+                        [get_property [get_pins $name/A] arrival_max_rise]}]
+        set enable [get_property [get_pins "[$inst getName]/GATE"] slack_max]
+        if {$early - $step < $lo || $enable < $step + 0.1} {
+          puts [format "gate %s: late to %.3f ns, but a bypass of %.3f ns leaves %.3f ns at its enable, kept" \
+            [$inst getName] $late $step [expr {$enable - $step}]]
+          break
+        }
+        set upstream [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm X] getNet]
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $upstream
+        if {[llength [$output getITerms]] <= 1} {
+          [$buffer findITerm A] disconnect
+          [$buffer findITerm X] disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+        }
+        puts [format "gate %s: registers %.3f to %.3f ns, delay buffer %s (%.3f ns) bypassed" \
+          [$inst getName] $early $late $name $step]
+        incr bypassed
+      }
+    }
+    lassign [spread_of $sinks] lo hi
+    puts [format "core clock after the late gates: %.3f to %.3f ns, %d delay buffers bypassed" $lo $hi $bypassed]
+
+    # Leaf buffers below a net, through buffers
+    proc leaf_buffers_below {net} {
+      set leaves {}
+      set frontier {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+          lappend frontier [$iterm getInst]
+        }
+      }
+      while {[llength $frontier] > 0} {
+        set next {}
+        foreach buffer $frontier {
+          set out [[$buffer findITerm X] getNet]
+          if {$out == "NULL"} {
+            continue
+          }
+          set below {}
+          foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+              lappend below [$iterm getInst]
+            }
+          }
+          if {[llength $below] == 0} {
+            lappend leaves $buffer
+          } else {
+            lappend next {*}$below
+          }
+        }
+        set frontier $next
+      }
+      return $leaves
+    }
+    proc data_slack {pins} {
+      set worst {}
+      foreach pin $pins {
+        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+          if {[get_full_name $input] == [get_full_name $pin]} {
+            continue
+          }
+          set slack [get_property $input slack_max]
+          if {$slack != "" && $slack < 1e20 && ($worst == {} || $slack < $worst)} {
+            set worst $slack
+          }
+        }
+      }
+      return [expr {$worst == {} ? 1e30 : $worst}]
+    }
+    proc input_loads {net} {
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr count
+        }
+      }
+      return $count
+    }
+    set tap_leaves {}
+    foreach quadrant {0 1 2 3} {
+      set tap_net [$block findNet core_clock_tap_$quadrant]
+      if {$tap_net != "NULL"} {
+        lappend tap_leaves {*}[leaf_buffers_below $tap_net]
+      }
+    }
+    set gates {}
+    set gate_leaves {}
+    foreach inst [$block getInsts] {
+      if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated != "NULL"} {
+          lappend gate_leaves {*}[leaf_buffers_below $gated]
+        }
+      }
+    }
+
+    # Late leaves: a leaf whose registers come late and that has no delay
+    # buffer above it to lose moves up one level, onto the input net of
+    # the buffer that feeds it, where that net has room under the fanout
+    # limit and the registers' inputs keep a setup margin of the level's
+    # delay and 0.1 ns more.
+    set lifted 0
+    foreach leaf [concat $tap_leaves $gate_leaves] {
+      set out [[$leaf findITerm X] getNet]
+      if {$out == "NULL"} {
+        continue
+      }
+      set pins [core_only [clock_pins_below $out]]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set values [arrivals_of $pins]
+      set early [tcl::mathfunc::min {*}$values]
+      set late  [tcl::mathfunc::max {*}$values]
+      if {$late <= $lo + $level_spread} {
+        continue
+      }
+      set input [$leaf findITerm A]
+      set feed [$input getNet]
+      if {$feed == "NULL"} {
+        continue
+      }
+      set parent [driver_of $feed]
+      if {$parent == "NULL" || ![string match sg13g2_buf* [[[$parent getInst] getMaster] getName]]} {
+        continue
+      }
+      set parent [$parent getInst]
+      set above [[$parent findITerm A] getNet]
+      if {$above == "NULL"} {
+        continue
+      }
+      set name [$parent getName]
+      set step [expr {[get_property [get_pins $name/X] arrival_max_rise] -
+                      [get_property [get_pins $name/A] arrival_max_rise]}]
+      set margin [data_slack $pins]
+      if {[input_loads $above] >= $max_fanout || $early - $step < $lo || $margin < $step + 0.1} {
+        puts [format "%s: registers late at %.3f ns, but a lift of %.3f ns does not fit (%d loads above, %.3f ns of setup), left" \
+          [$leaf getName] $late $step [input_loads $above] $margin]
+        continue
+      }
+      $input disconnect
+      $input connect $above
+      if {[input_loads $feed] == 0} {
+        [$parent findITerm A] disconnect
+        [$parent findITerm X] disconnect
+        odb::dbInst_destroy $parent
+        odb::dbNet_destroy $feed
+      }
+      puts [format "%s: registers %.3f to %.3f ns, lifted above %s (%.3f ns)" [$leaf getName] $early $late $name $step]
+      incr lifted
+    }
+    lassign [spread_of $sinks] lo hi
+    puts [format "core clock after the late leaves: %.3f to %.3f ns, %d leaves lifted" $lo $hi $lifted]
+
+    # Early leaves and gates
+    set delayed 0
+    set leaves [concat $tap_leaves $gates]
+    foreach unit $leaves {
+      set is_gate [string match *lgcp* [[$unit getMaster] getName]]
+      set out [[$unit findITerm [expr {$is_gate ? "GCLK" : "X"}]] getNet]
+      if {$out == "NULL"} {
+        continue
+      }
+      set pins [core_only [clock_pins_below $out]]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set late [tcl::mathfunc::max {*}[arrivals_of $pins]]
+      if {$late >= $hi - $level_spread} {
+        continue
+      }
+      set margin [launch_slack $pins]
+      if {$margin < 0.3} {
+        puts [format "%s: registers early at %.3f ns, but their paths keep only %.3f ns, left" \
+          [$unit getName] $late $margin]
+        continue
+      }
+      set input [$unit findITerm [expr {$is_gate ? "CLK" : "A"}]]
+      set upstream [$input getNet]
+      if {$upstream == "NULL"} {
+        continue
+      }
+      set name eco_${mode}_level_$delayed
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $level_master] ${name}_buffer]
+      $buffer setLocation {*}[$unit getLocation]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm X] connect $net
+      $input disconnect
+      $input connect $net
+      set after [tcl::mathfunc::max {*}[arrivals_of $pins]]
+      puts [format "%s: registers early at %.3f ns, delayed to %.3f ns" [$unit getName] $late $after]
+      incr delayed
+    }
+    lassign [spread_of $sinks] lo hi
+    puts [format "core clock after the early leaves: %.3f to %.3f ns, %d delay buffers added" $lo $hi $delayed]
+
+    # Spare flops
+    set spare_lo [expr {$hi - $level_spread}]
+    set spare_hi [expr {$lo + $level_spread}]
+    set middle_lo [expr {$spare_lo + 0.03}]
+    set middle_hi [expr {$spare_hi - 0.08}]
+    set spare_clusters [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_(\d+)_sdfrbpq} [$inst getName]]} {
+        dict lappend spare_clusters [lindex [regexp -inline {^spare_(\d+)_} [$inst getName]] 1] $inst
+      }
+    }
+    set candidates {}
+    foreach unit $tap_leaves {
+      set out [[$unit findITerm X] getNet]
+      if {$out == "NULL"} {
+        continue
+      }
+      set count 0
+      set clock_only 1
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr count
+          if {[[$iterm getMTerm] getName] != "CLK"} {
+            set clock_only 0
+          }
+        }
+      }
+      set pins [clock_pins_below $out]
+      if {!$clock_only || [llength $pins] == 0} {
+        continue
+      }
+      set values [arrivals_of $pins]
+      lappend candidates [list $out $count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                            {*}[centre_of [$unit getBBox]]]
+    }
+    set spares_moved 0
+    dict for {cluster flops} $spare_clusters {
+      set pins {}
+      foreach flop $flops {
+        lappend pins [get_pins "[$flop getName]/CLK"]
+      }
+      set values [arrivals_of $pins]
+      if {[tcl::mathfunc::min {*}$values] >= $spare_lo && [tcl::mathfunc::max {*}$values] <= $spare_hi} {
+        continue
+      }
+      lassign [centre_of [[lindex $flops 0] getBBox]] fx fy
+      set best {}
+      foreach candidate $candidates {
+        lassign $candidate net count early late x y
+        if {$count + [llength $flops] > $max_fanout || $early < $middle_lo || $late > $middle_hi} {
+          continue
+        }
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$distance <= 300 * $dbu && ($best == {} || $distance < $best_distance)} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      if {$best == {}} {
+        # No leaf has room: late flops move up to the input net of their
+        # own leaf's buffer, where that net has room.
+        set leaf_net [[[lindex $flops 0] findITerm CLK] getNet]
+        set leaf_driver [driver_of $leaf_net]
+        set above NULL
+        if {$leaf_driver != "NULL" && [string match sg13g2_buf* [[[$leaf_driver getInst] getMaster] getName]]} {
+          set above [[[$leaf_driver getInst] findITerm A] getNet]
+        }
+        if {[tcl::mathfunc::max {*}$values] > $spare_hi && $above != "NULL" &&
+            [input_loads $above] + [llength $flops] <= $max_fanout} {
+          foreach flop $flops {
+            set clk [$flop findITerm CLK]
+            $clk disconnect
+            $clk connect $above
+          }
+          puts [format "spare cluster %s: from %.3f ns up to %s, to %.3f ns" $cluster \
+            [tcl::mathfunc::max {*}$values] [$above getName] \
+            [tcl::mathfunc::max {*}[arrivals_of $pins]]]
+          incr spares_moved
+          continue
+        }
+        puts [format "spare cluster %s at %.3f to %.3f ns: no leaf in the middle within 300 um, left" \
+          $cluster [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        continue
+      }
+      set net [lindex $best 0]
+      foreach flop $flops {
+        set clk [$flop findITerm CLK]
+        $clk disconnect
+        $clk connect $net
+      }
+      set index [lsearch -exact $candidates $best]
+      lset candidates $index 1 [expr {[lindex $best 1] + [llength $flops]}]
+      puts [format "spare cluster %s: from %.3f ns to leaf %s (%.3f to %.3f ns), %.0f um away" $cluster \
+        [tcl::mathfunc::max {*}$values] [$net getName] [lindex $best 2] [lindex $best 3] \
+        [expr {$best_distance / double($dbu)}]]
+      incr spares_moved
+    }
+    lassign [spread_of $sinks] lo hi
+    puts [format "core clock after levelling: %.3f to %.3f ns without spares; %d spare clusters moved" \
+      $lo $hi $spares_moved]
+    set levelled [expr {$bypassed + $lifted + $delayed + $spares_moved}]
+  }
   global_connect
   settle
   # The resizer stops on nets that were made after the extracted
@@ -834,7 +1285,7 @@ if {$routes} {
   # and the saved result is extracted again. A delay buffer that was tried
   # and taken out again counts too: with none kept, the resizer stopped on
   # its net (a repeated second round on flow run 32's database, trial g4).
-  if {$clock_reach + $link_trials + $lockup_clocks > 0} {
+  if {$clock_reach + $link_trials + $lockup_clocks + $levelled > 0} {
     puts "nets without wires after the regrouping: [drop_changed_wires]"
     save_design 5_2_eco_${mode}_regrouped.odb
     estimate_parasitics -placement
