@@ -857,7 +857,8 @@ if {$routes} {
   #   margin of 0.3 ns;
   # - spare flops outside the spread move to the nearest leaf of a tap,
   #   within 300 um, whose registers arrive inside it and that has room,
-  #   or, late ones, up to the input net of their own leaf's buffer.
+  #   or, late ones, up the tree from their own leaf to the first net with
+  #   room inside the spread; a leaf left with no load goes.
   # A trial on flow run 32's ECO database (trial g6) took the spread from
   # 2.622 to 3.282 ns to 2.622 to 3.132 ns before its repair. The setup and
   # hold repair below then reads the result.
@@ -1212,6 +1213,7 @@ if {$routes} {
                             {*}[centre_of [$unit getBBox]]]
     }
     set spares_moved 0
+    set emptied {}
     dict for {cluster flops} $spare_clusters {
       set pins {}
       foreach flop $flops {
@@ -1234,24 +1236,40 @@ if {$routes} {
           set best_distance $distance
         }
       }
+      set old_net [[[lindex $flops 0] findITerm CLK] getNet]
       if {$best == {}} {
-        # No leaf has room: late flops move up to the input net of their
-        # own leaf's buffer, where that net has room.
-        set leaf_net [[[lindex $flops 0] findITerm CLK] getNet]
-        set leaf_driver [driver_of $leaf_net]
-        set above NULL
-        if {$leaf_driver != "NULL" && [string match sg13g2_buf* [[[$leaf_driver getInst] getMaster] getName]]} {
-          set above [[[$leaf_driver getInst] findITerm A] getNet]
+        # No leaf has room: late flops move up the tree from their own leaf
+        # to the first net that has room and whose arrival lies inside the
+        # spread.
+        set target NULL
+        set net $old_net
+        while {[tcl::mathfunc::max {*}$values] > $spare_hi && $net != "NULL"} {
+          set driver [driver_of $net]
+          if {$driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+            break
+          }
+          set net [[[$driver getInst] findITerm A] getNet]
+          if {$net == "NULL"} {
+            break
+          }
+          set up_arrival [get_property [get_pins "[[$driver getInst] getName]/A"] arrival_max_rise]
+          if {$up_arrival < $spare_lo} {
+            break
+          }
+          if {$up_arrival <= $spare_hi && [input_loads $net] + [llength $flops] <= $max_fanout} {
+            set target $net
+            break
+          }
         }
-        if {[tcl::mathfunc::max {*}$values] > $spare_hi && $above != "NULL" &&
-            [input_loads $above] + [llength $flops] <= $max_fanout} {
+        if {$target != "NULL"} {
           foreach flop $flops {
             set clk [$flop findITerm CLK]
             $clk disconnect
-            $clk connect $above
+            $clk connect $target
           }
+          lappend emptied [$old_net getName]
           puts [format "spare cluster %s: from %.3f ns up to %s, to %.3f ns" $cluster \
-            [tcl::mathfunc::max {*}$values] [$above getName] \
+            [tcl::mathfunc::max {*}$values] [$target getName] \
             [tcl::mathfunc::max {*}[arrivals_of $pins]]]
           incr spares_moved
           continue
@@ -1260,6 +1278,7 @@ if {$routes} {
           $cluster [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
         continue
       }
+      lappend emptied [$old_net getName]
       set net [lindex $best 0]
       foreach flop $flops {
         set clk [$flop findITerm CLK]
@@ -1272,6 +1291,26 @@ if {$routes} {
         [tcl::mathfunc::max {*}$values] [$net getName] [lindex $best 2] [lindex $best 3] \
         [expr {$best_distance / double($dbu)}]]
       incr spares_moved
+    }
+    # A leaf left with no load goes, and so does a buffer above it that is
+    # left with none: the detailed router stops on a driver pin with no
+    # guide (DRT-0222), which the global router gives no net of one pin.
+    foreach name [lsort -unique $emptied] {
+      set net [$block findNet $name]
+      while {$net != "NULL" && [input_loads $net] == 0} {
+        set driver [driver_of $net]
+        if {$driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set buffer [$driver getInst]
+        set parent [[$buffer findITerm A] getNet]
+        puts "clock buffer [$buffer getName] left with no load, removed"
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm X] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $parent
+      }
     }
     lassign [spread_of $sinks] lo hi
     puts [format "core clock after levelling: %.3f to %.3f ns without spares; %d spare clusters moved" \
