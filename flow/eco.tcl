@@ -852,13 +852,13 @@ if {$routes} {
   #   net of the buffer that feeds it, when that net has room under the
   #   fanout limit and the registers' inputs keep a setup margin of the
   #   level's delay and 0.1 ns more;
-  # - a leaf of a tap, or a gate, whose registers all come early gets a delay
-  #   buffer ahead of it, when the paths from those registers keep a setup
-  #   margin of 0.3 ns;
   # - spare flops outside the spread move to the nearest leaf of a tap,
   #   within 300 um, whose registers arrive inside it and that has room,
   #   or, late ones, up the tree from their own leaf to the first net with
-  #   room inside the spread; a leaf left with no load goes.
+  #   room inside the spread; a leaf left with no load goes;
+  # - a leaf of a tap, or a gate, whose registers all come early against
+  #   the spread with the spare flops gets a delay buffer ahead of it, when
+  #   the paths from those registers keep a setup margin of 0.3 ns.
   # A trial on flow run 32's ECO database (trial g6) took the spread from
   # 2.622 to 3.282 ns to 2.622 to 3.132 ns before its repair. The setup and
   # hold repair below then reads the result.
@@ -1132,51 +1132,6 @@ if {$routes} {
     lassign [spread_of $sinks] lo hi
     puts [format "core clock after the late leaves: %.3f to %.3f ns, %d leaves lifted" $lo $hi $lifted]
 
-    # Early leaves and gates
-    set delayed 0
-    set leaves [concat $tap_leaves $gates]
-    foreach unit $leaves {
-      set is_gate [string match *lgcp* [[$unit getMaster] getName]]
-      set out [[$unit findITerm [expr {$is_gate ? "GCLK" : "X"}]] getNet]
-      if {$out == "NULL"} {
-        continue
-      }
-      set pins [core_only [clock_pins_below $out]]
-      if {[llength $pins] == 0} {
-        continue
-      }
-      set late [tcl::mathfunc::max {*}[arrivals_of $pins]]
-      if {$late >= $hi - $level_spread} {
-        continue
-      }
-      set margin [launch_slack $pins]
-      if {$margin < 0.3} {
-        puts [format "%s: registers early at %.3f ns, but their paths keep only %.3f ns, left" \
-          [$unit getName] $late $margin]
-        continue
-      }
-      set input [$unit findITerm [expr {$is_gate ? "CLK" : "A"}]]
-      set upstream [$input getNet]
-      if {$upstream == "NULL"} {
-        continue
-      }
-      set name eco_${mode}_level_$delayed
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $level_master] ${name}_buffer]
-      $buffer setLocation {*}[$unit getLocation]
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $upstream
-      [$buffer findITerm X] connect $net
-      $input disconnect
-      $input connect $net
-      set after [tcl::mathfunc::max {*}[arrivals_of $pins]]
-      puts [format "%s: registers early at %.3f ns, delayed to %.3f ns" [$unit getName] $late $after]
-      incr delayed
-    }
-    lassign [spread_of $sinks] lo hi
-    puts [format "core clock after the early leaves: %.3f to %.3f ns, %d delay buffers added" $lo $hi $delayed]
-
     # Spare flops
     set spare_lo [expr {$hi - $level_spread}]
     set spare_hi [expr {$lo + $level_spread}]
@@ -1252,8 +1207,16 @@ if {$routes} {
           if {$net == "NULL"} {
             break
           }
-          set up_arrival [get_property [get_pins "[[$driver getInst] getName]/A"] arrival_max_rise]
-          if {$up_arrival < $spare_lo} {
+          # A new pin on a net takes no part in its extracted parasitics
+          # and reads the driver's own arrival, which therefore bounds the
+          # flops' arrival there from below.
+          set up_driver [driver_of $net]
+          if {$up_driver == "NULL"} {
+            break
+          }
+          set up_name "[[$up_driver getInst] getName]/[[$up_driver getMTerm] getName]"
+          set up_arrival [get_property [get_pins $up_name] arrival_max_rise]
+          if {$up_arrival < $lo + 0.02} {
             break
           }
           if {$up_arrival <= $spare_hi && [input_loads $net] + [llength $flops] <= $max_fanout} {
@@ -1312,9 +1275,67 @@ if {$routes} {
         set net $parent
       }
     }
+    # Early leaves and gates, against the spread with the spare flops
+    set spare_arrivals {}
+    foreach pin $sinks {
+      if {[string match spare_* [get_full_name $pin]]} {
+        lappend spare_arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    set hi [tcl::mathfunc::max $hi {*}$spare_arrivals]
+    set delayed 0
+    set leaves [concat $tap_leaves $gates]
+    foreach unit $leaves {
+      set is_gate [string match *lgcp* [[$unit getMaster] getName]]
+      set out [[$unit findITerm [expr {$is_gate ? "GCLK" : "X"}]] getNet]
+      if {$out == "NULL"} {
+        continue
+      }
+      set pins [core_only [clock_pins_below $out]]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set late [tcl::mathfunc::max {*}[arrivals_of $pins]]
+      if {$late >= $hi - $level_spread} {
+        continue
+      }
+      set margin [launch_slack $pins]
+      if {$margin < 0.3} {
+        puts [format "%s: registers early at %.3f ns, but their paths keep only %.3f ns, left" \
+          [$unit getName] $late $margin]
+        continue
+      }
+      set input [$unit findITerm [expr {$is_gate ? "CLK" : "A"}]]
+      set upstream [$input getNet]
+      if {$upstream == "NULL"} {
+        continue
+      }
+      set name eco_${mode}_level_$delayed
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $level_master] ${name}_buffer]
+      $buffer setLocation {*}[$unit getLocation]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm X] connect $net
+      $input disconnect
+      $input connect $net
+      set after [tcl::mathfunc::max {*}[arrivals_of $pins]]
+      puts [format "%s: registers early at %.3f ns, delayed to %.3f ns" [$unit getName] $late $after]
+      incr delayed
+    }
     lassign [spread_of $sinks] lo hi
-    puts [format "core clock after levelling: %.3f to %.3f ns without spares; %d spare clusters moved" \
-      $lo $hi $spares_moved]
+    puts [format "core clock after the early leaves: %.3f to %.3f ns without spares, %d delay buffers added" $lo $hi $delayed]
+
+    lassign [spread_of $sinks] lo hi
+    set spare_arrivals {}
+    foreach pin $sinks {
+      if {[string match spare_* [get_full_name $pin]]} {
+        lappend spare_arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    puts [format "core clock after levelling: %.3f to %.3f ns without spares, %.3f to %.3f ns with them; %d spare clusters moved" \
+      $lo $hi [tcl::mathfunc::min $lo {*}$spare_arrivals] [tcl::mathfunc::max $hi {*}$spare_arrivals] $spares_moved]
     set levelled [expr {$bypassed + $lifted + $delayed + $spares_moved}]
   }
   global_connect
