@@ -848,17 +848,21 @@ if {$routes} {
   # - a gate whose registers come late loses the delay buffer ahead of its
   #   clock pin, when its enable keeps a setup margin of that buffer's delay
   #   and 0.1 ns more;
-  # - a leaf whose registers come late moves up one level, onto the input
-  #   net of the buffer that feeds it, when that net has room under the
-  #   fanout limit and the registers' inputs keep a setup margin of the
-  #   level's delay and 0.1 ns more;
+  # - a leaf whose registers or spare flops come late moves up one level,
+  #   onto the input net of the buffer that feeds it, when that net has room
+  #   under the fanout limit and the registers' inputs keep a setup margin
+  #   of the level's delay and 0.1 ns more;
   # - spare flops outside the spread move to the nearest leaf of a tap,
   #   within 300 um, whose registers arrive inside it and that has room,
   #   or, late ones, up the tree from their own leaf to the first net with
   #   room inside the spread; a leaf left with no load goes;
-  # - a leaf of a tap, or a gate, whose registers all come early against
-  #   the spread with the spare flops gets a delay buffer ahead of it, when
-  #   the paths from those registers keep a setup margin of 0.3 ns.
+  # - a leaf of a tap, or a gate, whose registers and spare flops all come
+  #   early against the spread with the spare flops gets a delay buffer
+  #   ahead of it, when the paths from those registers keep a setup margin
+  #   of 0.3 ns.
+  # A pin that a step connects takes no part in its net's extracted
+  # parasitics and reads the driver's own arrival until it is routed, so
+  # the figures after a step read early on the nets that it changed.
   # A trial on flow run 32's ECO database (trial g6) took the spread from
   # 2.622 to 3.282 ns to 2.622 to 3.132 ns before its repair. The setup and
   # hold repair below then reads the result.
@@ -942,6 +946,17 @@ if {$routes} {
       foreach pin $pins {
         set name [get_full_name $pin]
         if {[dict exists $names $name] && ![string match spare_* $name]} {
+          lappend kept $pin
+        }
+      }
+      return $kept
+    }
+    # The same, with the spare flops
+    proc core_all {pins} {
+      upvar #0 core_names names
+      set kept {}
+      foreach pin $pins {
+        if {[dict exists $names [get_full_name $pin]]} {
           lappend kept $pin
         }
       }
@@ -1085,11 +1100,13 @@ if {$routes} {
       if {$out == "NULL"} {
         continue
       }
-      set pins [core_only [clock_pins_below $out]]
-      if {[llength $pins] == 0} {
+      set below [clock_pins_below $out]
+      set pins [core_only $below]
+      set all_pins [core_all $below]
+      if {[llength $all_pins] == 0} {
         continue
       }
-      set values [arrivals_of $pins]
+      set values [arrivals_of $all_pins]
       set early [tcl::mathfunc::min {*}$values]
       set late  [tcl::mathfunc::max {*}$values]
       if {$late <= $lo + $level_spread} {
@@ -1291,7 +1308,7 @@ if {$routes} {
       if {$out == "NULL"} {
         continue
       }
-      set pins [core_only [clock_pins_below $out]]
+      set pins [core_all [clock_pins_below $out]]
       if {[llength $pins] == 0} {
         continue
       }
