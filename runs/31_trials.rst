@@ -157,7 +157,15 @@ with ``sg13g2_buf_1`` barred from the repair.
 5 Trial g4
 ==========
 
-(in progress when this record was written)
+Trial g4 ran the second round once more on run 32's ECO database, with
+``sg13g2_buf_1`` barred and the round's instance names changed so that
+they did not meet the first pass's. It stopped before its repair with
+``[ERROR EST-0104] inconsistent parasitics state``: the round added no link
+delay buffer, but had made one and taken it out again after the extracted
+parasitics were read, and without a kept buffer the session did not
+extract again. Commit 1189633 counts such a try as a change. The further
+round with ``sg13g2_buf_1`` barred became the ECO's third round, whose
+trials (g5, g6) are recorded with flow run 33.
 
 6 Not checked
 =============
