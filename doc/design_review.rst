@@ -98,12 +98,13 @@ fixes, flow runs 20, 22 and 26 ran ``make signoff`` (run 22 is release 1.0),
 flow run 23 holds the diode-pass and ECO trials on run 22's database, and
 flow run 27 the tree, routing and ECO trials behind run 26. Flow runs 29
 and 31 hold the ECO trials behind runs 30 and 32, both ``make signoff``
-runs.
+runs, and flow run 33, a ``make signoff`` run too, records its own trials
+(release 1.2).
 
 ====  ==============================================  ========  ================================================  ==============================================
 No.   Failing case                                    Severity  Fix                                               Covered by
 ====  ==============================================  ========  ================================================  ==============================================
-C1    Core clock insertion 5.26 ns and skew 3.01 ns   high      open: clock gates move to their registers'        ``flow/checks/clock_tree.py``: 4.30 / 1.84 ns
+C1    Core clock insertion 5.26 ns and skew 3.01 ns   high      clock gates move to their registers'              ``flow/checks/clock_tree.py``: 4.30 / 1.84 ns
       at the slow corner: the latest sinks are                  centre; quadrants, gates that end early and       in run 20, 3.99 / 1.37 ns in run 22 and 3.17 /
       frame-store read registers on their gated                 leaves of spare flops alone get delay buffers     1.13 ns in run 26 (slow); in run 30 insertion
       read clock across their macro, the earliest               up to the latest quadrant's median; the H-tree's  3.63 ns and skew 1.01 ns at slow, the latest
@@ -116,6 +117,11 @@ C1    Core clock insertion 5.26 ns and skew 3.01 ns   high      open: clock gate
                                                                 copies of its first buffer drives a buffer of     3.31 / 2.20 / 1.58 ns, skew 0.67 / 0.48 /
                                                                 that size beside it (8eab0de)                     0.37 ns, spare flops at both ends; run 32:
                                                                                                                   see ``runs/32_signoff.rst``
+                                                                ; the ECO's third round levels the core clock on  run 33: insertion 3.18 / 2.12 / 1.51 ns, skew
+                                                                the second round's routed wires: it bypasses the  0.56 / 0.42 / 0.32 ns, pass at every corner
+                                                                delay buffer ahead of a late gate, lifts a late   (``runs/33_signoff.rst``)
+                                                                leaf one level and moves spare flops into the
+                                                                spread (be92111)
 C2    74 read registers of the lowest frame-store     high      every register that takes a macro output into     floorplan check (``make check``, CI), which
       row stood across the macro from its pins: 462             D (read and self-test capture registers), or      fails any listed register more than 50 um off
       fF read nets, Metal4 crossings with the                   drives one macro's input from Q, is placed by     its pin edge (275 off on run 18's placement);
@@ -135,6 +141,9 @@ C4    Setup -1.35 ns on 14 persistence endpoints      high      the ECO repairs 
                                                                 (the second round to a 0.15 ns margin,            slow); runs 27 and 29; run 32: -0.20 ns on two
                                                                 c412252)                                          clock-gate enables behind buf_1 fanout buffers
                                                                                                                   that the second round added and then routed
+                                                                ; no sg13g2_buf_1 in the ECO's repair, and a      run 33: setup +0.165 ns at slow, hold +0.14 /
+                                                                third round on the second round's routed wires    +0.06 / +0.01 ns in operation
+                                                                (1189633)
 C5    The test_mode pad pin has 2.69 ns of slew,      medium    the scan stitch buffers test_mode in groups of    signoff ``electrical``: the pad pin is within
       since repair runs under the functional case               eight as it does scan_en, and the placement       its limit in runs 20 and 22; run 30: 2 slew
       analysis                                                  repair releases the pad pin's case as well as     and 3 load pins over at slow (55 and 22 in run
@@ -142,6 +151,8 @@ C5    The test_mode pad pin has 2.69 ns of slew,      medium    the scan stitch 
                                                                 over their limits on the extracted wire, and      run 32: 1 slew pin and 3 load pins at slow,
                                                                 puts a buf_16 after a driver that has no larger   the load pins on the second round's fanout
                                                                 size (8eab0de)                                    buffers
+                                                                                                                  run 33: no slew, load or fanout pin over at
+                                                                                                                  any corner
 C6    The antenna repair's second detailed route      medium    open: the global-route repair takes a ratio       signoff ``routing``, ``antenna`` and ``lvs``:
       doubled the router's violations (146 to 287)              margin of 50; Metal4 over the macros is closed    46 shorts and 1 antenna net in run 22; no
                                                                 to the detailed router; the diode pass takes      short, 4 antenna nets and no LVS short in run
@@ -169,4 +180,7 @@ C8    The ECO stage is not in ``make signoff``        medium    the ECO is a sta
                                                                 round delays the link clock's transmit tap        (trial t2 of run 29); run 32: link port skew
                                                                 after moving the scan lockup latch on it to a     in operation passes, setup -0.20 ns (see C4)
                                                                 buffer of its own (8eab0de)
+                                                                ; a third round repairs on the second round's     run 33: setup met, no electrical pin over,
+                                                                routed wires and levels the core clock (1189633,  router violations 0, no antenna net
+                                                                be92111)
 ====  ==============================================  ========  ================================================  ==============================================

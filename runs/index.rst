@@ -42,6 +42,7 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 30    ``30_signoff.rst``           sign-off        +0.005 ns   0          +0.05 ns   368       0      2.61 mm2
 31    ``31_trials.rst``            ECO             -0.14 ns    n/a        +0.04 ns   n/a       0      n/a
 32    ``32_signoff.rst``           sign-off        -0.197 ns   -0.31 ns   +0.045 ns  n/a       0      2.62 mm2
+33    ``33_signoff.rst``           sign-off        +0.165 ns   0          +0.010 ns  n/a       0      2.62 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -80,4 +81,6 @@ Run 29's figures are those of trial t1, whose ECO result equals run 30's.
 Run 31's figures are trial g2's (sign-off's slack checks on its final
 database; g3 read +0.12 ns of setup in its own extracted session). Run
 32's WNS and hold are sign-off's, its TNS the ECO's extracted session's,
-and ``routed.png`` now shows run 32.
+and ``routed.png`` showed run 32 until run 33. Run 33's WNS and hold are
+sign-off's, its TNS sign-off's too (no setup miss), and ``routed.png`` now
+shows run 33.
