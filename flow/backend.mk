@@ -69,10 +69,10 @@ finish:      $(R)/final.odb
 # ECO
 # ------------------------------------------------------------------------------
 
-# The ECO repairs the routed database in four sessions, scan shift first,
+# The ECO repairs the routed database in five sessions, scan shift first,
 # then operation, then operation twice again, each time on the round
-# before's routed wires (flow/eco.tcl), and the finish stage streams its
-# result.
+# before's routed wires, and scan shift last on the third round's routed
+# wires (flow/eco.tcl); the finish stage streams its result.
 $(eval $(call stamp,5_2_eco,flow/eco.tcl flow/antenna_local.tcl constraints/shift.sdc $(COMMON),$(STAMP_DIR)/5_route.sha))
 
 $(R)/5_eco.odb: $(STAMP_DIR)/5_2_eco.sha | $(R)/5_route.odb
@@ -84,6 +84,8 @@ $(R)/5_eco.odb: $(STAMP_DIR)/5_2_eco.sha | $(R)/5_route.odb
 	  -log $(LOG_DIR)/5_4_eco_second.log flow/eco.tcl
 	ECO_MODE=third $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
 	  -log $(LOG_DIR)/5_5_eco_third.log flow/eco.tcl
+	ECO_MODE=scan $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	  -log $(LOG_DIR)/5_6_eco_scan.log flow/eco.tcl
 
 $(eval $(call stage,6_finish,finish,5_2_eco,$(R)/5_eco.odb,$(R)/final.odb))
 

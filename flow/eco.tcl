@@ -3,7 +3,7 @@
 # Timing and electrical ECO on the routed database
 # ==============================================================================
 
-# The stage runs four times, in sessions of their own, because a session
+# The stage runs five times, in sessions of their own, because a session
 # holds one constraint set and one round of routing:
 #   ECO_MODE=shift  5_route.odb         -> 5_2_eco_shift.odb   hold in scan
 #                                                              shift
@@ -17,11 +17,15 @@
 #                                                              and hold, and the
 #                                                              link clock's
 #                                                              transmit tap
-#   ECO_MODE=third  5_2_eco_second.odb  -> 5_eco.odb           core clock
+#   ECO_MODE=third  5_2_eco_second.odb  -> 5_2_eco_third.odb   core clock
 #                                                              levelling, and a
 #                                                              third round of
 #                                                              slew, setup and
 #                                                              hold
+#   ECO_MODE=scan   5_2_eco_third.odb   -> 5_eco.odb           hold in scan
+#                                                              shift again, on
+#                                                              the routed wires,
+#                                                              routing
 # Each later round repairs on the routed wires of the round before it,
 # because a round repairs its changed nets on placement parasitics: once
 # routed, they lost 0.10 ns of setup and 0.19 ns of hold in flow run 28
@@ -36,8 +40,18 @@
 # database left setup at -1.42 ns (flow run 25): the worst path's long
 # routed wires, 108 fF on a nor3_1, do not show in those estimates. Cells
 # that a session adds or resizes lose the wires of their nets, and the
-# functional sessions route every net without wires again, with the rest
-# left in place. Each extracts its result for its closing report.
+# sessions that route (all but the first) route every net without wires
+# again, with the rest left in place. Each extracts its result for its
+# closing report.
+#
+# The last session repairs hold in scan shift a second time. The first
+# session's repair held at +0.05 ns on placement parasitics, and flow run 34
+# still ended at -0.51 ns in shift: the functional rounds after it rebuilt
+# the net from scan input rx_velocity[1] to the scan data pin of an atan2
+# register (a sg13g2_buf_1 of 0.72 ns where the hold buffers stood, with
+# one delay cell left), and the second round's delay ahead of the link
+# clock's transmit tap moved the output FIFO's write-pointer synchronizers
+# 0.6 ns later in shift (-0.41 ns). No session read shift after them.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/antenna_local.tcl
@@ -124,14 +138,18 @@ proc repair_antennas {args} {
 }
 
 set mode $::env(ECO_MODE)
-array set eco_source {shift 5_route.odb       func 5_2_eco_shift.odb second 5_2_eco_func.odb   third 5_2_eco_second.odb}
-array set eco_result {shift 5_2_eco_shift.odb func 5_2_eco_func.odb  second 5_2_eco_second.odb third 5_eco.odb}
+array set eco_source {shift 5_route.odb func 5_2_eco_shift.odb second 5_2_eco_func.odb
+                      third 5_2_eco_second.odb scan 5_2_eco_third.odb}
+array set eco_result {shift 5_2_eco_shift.odb func 5_2_eco_func.odb second 5_2_eco_second.odb
+                      third 5_2_eco_third.odb scan 5_eco.odb}
 if {![info exists eco_source($mode)]} {
-  error "ECO_MODE must be shift, func, second or third, not $mode"
+  error "ECO_MODE must be shift, func, second, third or scan, not $mode"
 }
-# The three functional sessions repair and route alike.
-set routes [expr {$mode in {func second third}}]
-if {$mode == "shift"} {
+# The three functional sessions repair alike; they and the last scan
+# session route.
+set repairs [expr {$mode in {func second third}}]
+set routes  [expr {$mode in {func second third scan}}]
+if {$mode in {shift scan}} {
   set ::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] shift.sdc]
 }
 load_design $eco_source($mode)
@@ -700,7 +718,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # the two clock muxes, are repaired: in operation their paths from other
 # domains are bounded crossings that ignore clock latency (8.5 ns and more
 # of slack in flow run 33), and spi_mosi, their one port path that misses,
-# moves with its clock (test-mode clocks above).
+# moves with its clock (test-mode clocks above). Within the link and SPI
+# domains, shift and operation time the same clock tree, so that a hold
+# buffer goes only where operation crosses domains. The first session and
+# the last (scan) repair alike; the last on the routed wires of the third
+# round, with its new buffers on placement parasitics until they are routed
+# below.
 proc registers_below {net} {
   set cells [dict create]
   set frontier [list $net]
@@ -726,7 +749,7 @@ proc registers_below {net} {
   return $cells
 }
 
-if {$mode == "shift"} {
+if {$mode in {shift scan}} {
   set mux_registers [dict create]
   foreach mux {u_core/u_link_clock_mux/u_mux u_core/u_spi_clock_mux/u_mux} {
     set mux_registers [dict merge $mux_registers \
@@ -958,22 +981,28 @@ proc clock_pins_below {net} {
   return $pins
 }
 
-# Late arrival at the slow corner (max) or early arrival at the fast corner
-# (min), both corners being loaded
-proc mean_arrival {pins bound} {
+# The latest clock arrival among pins: late arrival at the slow corner (max)
+# or early arrival at the fast corner (min), both corners being loaded
+proc latest_arrival {pins bound} {
   if {[llength $pins] == 0} {
-    error "no clock pin to average"
+    error "no clock pin to compare"
   }
-  set sum 0.0
+  set latest {}
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_${bound}_rise]}]
+    set arrival [get_property $pin arrival_${bound}_rise]
+    if {$arrival == ""} {
+      error "clock pin [get_full_name $pin] has no arrival"
+    }
+    if {$latest == "" || $arrival > $latest} {
+      set latest $arrival
+    }
   }
-  return [expr {$sum / [llength $pins]}]
+  return $latest
 }
 
 # A buffer's loads go to its input net, and the buffer and its output net go.
 
-if {$routes} {
+if {$repairs} {
   # Clock leaves whose sinks stand far from their buffer or from each other
   # (flow run 28: a leaf buffer 800 um from its four flops, and leaves that
   # reach across a frame-store macro, up to 292 ps at typical on 24 pins).
@@ -1000,6 +1029,17 @@ if {$routes} {
   # 0.66 ns from the port registers' mean (0.5 allowed). Buffers go ahead of
   # the transmit tap, one at a time, while the gap at the slow and the fast
   # corner both stay above half a buffer.
+  #
+  # The gap is taken between the latest register of each end, not between
+  # their means. A port register's skew is its distance from the mean, and
+  # the transmit end spreads wider than the receive end: balanced on the
+  # means (eight buffers, flow run 34), the transmit registers stood 0.01 to
+  # 0.12 ns after the link clock's mean in operation and the receive
+  # registers 0.02 to 0.04 ns. In scan shift the whole link tree comes
+  # 0.53 ns or more after the core registers' mean, since it hangs below the
+  # core_clk pad through its clock mux, so that the latest transmit
+  # register stood at 0.615 ns (0.6 allowed) and the receive registers at
+  # 0.53 to 0.55 ns.
   #
   # The tap also clocks the scan lockup latch that joins the link chain to
   # the SPI chain, whose output drives an SPI flop's scan data pin directly.
@@ -1039,9 +1079,9 @@ if {$routes} {
     set receive_pins [concat [clock_pins_below [$block findNet link_clock_south]] \
                              [clock_pins_below [$block findNet link_clock_gates]]]
     while {$link_delays < 8} {
-      set gap_slow [expr {[mean_arrival $receive_pins max] - [mean_arrival $north_pins max]}]
-      set gap_fast [expr {[mean_arrival $receive_pins min] - [mean_arrival $north_pins min]}]
-      puts [format "link clock: receive registers %.3f ns (slow) and %.3f ns (fast) after the transmit registers" \
+      set gap_slow [expr {[latest_arrival $receive_pins max] - [latest_arrival $north_pins max]}]
+      set gap_fast [expr {[latest_arrival $receive_pins min] - [latest_arrival $north_pins min]}]
+      puts [format "link clock: latest receive register %.3f ns (slow) and %.3f ns (fast) after the latest transmit register" \
         $gap_slow $gap_fast]
       set upstream [[$north_buffer findITerm A] getNet]
       set buffer [odb::dbInst_create $block [$north_buffer getMaster] eco_${mode}_link_delay_buffer_$link_delays]
@@ -1054,8 +1094,8 @@ if {$routes} {
       [$north_buffer findITerm A] disconnect
       [$north_buffer findITerm A] connect $delayed
       incr link_trials
-      set step_slow [expr {$gap_slow - ([mean_arrival $receive_pins max] - [mean_arrival $north_pins max])}]
-      set step_fast [expr {$gap_fast - ([mean_arrival $receive_pins min] - [mean_arrival $north_pins min])}]
+      set step_slow [expr {$gap_slow - ([latest_arrival $receive_pins max] - [latest_arrival $north_pins max])}]
+      set step_fast [expr {$gap_fast - ([latest_arrival $receive_pins min] - [latest_arrival $north_pins min])}]
       if {$gap_slow < $step_slow / 2 || $gap_fast < $step_fast / 2} {
         [$north_buffer findITerm A] disconnect
         [$north_buffer findITerm A] connect $upstream
