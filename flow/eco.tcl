@@ -1030,16 +1030,19 @@ if {$repairs} {
   # the transmit tap, one at a time, while the gap at the slow and the fast
   # corner both stay above half a buffer.
   #
-  # The gap is taken between the latest register of each end, not between
-  # their means. A port register's skew is its distance from the mean, and
-  # the transmit end spreads wider than the receive end: balanced on the
-  # means (eight buffers, flow run 34), the transmit registers stood 0.01 to
-  # 0.12 ns after the link clock's mean in operation and the receive
-  # registers 0.02 to 0.04 ns. In scan shift the whole link tree comes
-  # 0.53 ns or more after the core registers' mean, since it hangs below the
-  # core_clk pad through its clock mux, so that the latest transmit
-  # register stood at 0.615 ns (0.6 allowed) and the receive registers at
-  # 0.53 to 0.55 ns.
+  # The gap is taken between the latest register of each end, since a port
+  # register's skew is its distance from the mean, and the tap stops 0.08 ns
+  # short of balance at slow, which its routed wires make up. In flow run 34
+  # (eight buffers, the gap read on the means) this session read the ends
+  # balanced to 0.004 ns, and once routed the latest transmit register came
+  # 0.08 ns after the latest receive register at slow (3.47 against
+  # 3.39 ns), 0.12 ns after the link clock's mean in operation. In scan
+  # shift the whole link tree comes 0.53 ns or more after the core
+  # registers' mean, since it hangs below the core_clk pad through its clock
+  # mux, so that the transmit register stood at 0.615 ns there (0.6 allowed)
+  # and the receive registers at 0.53 to 0.55 ns. At the latest ends this
+  # session reads the same gaps as at the means (0.729 against 0.725 ns at
+  # slow before the first buffer).
   #
   # The tap also clocks the scan lockup latch that joins the link chain to
   # the SPI chain, whose output drives an SPI flop's scan data pin directly.
@@ -1049,6 +1052,7 @@ if {$repairs} {
   # then comes earlier than the transmit register that feeds it, which
   # widens the latch's hold margin; it opens half a cycle after that
   # register launches.
+  set link_route_allowance 0.08
   set link_delays 0
   set link_trials 0
   set lockup_clocks 0
@@ -1096,7 +1100,7 @@ if {$repairs} {
       incr link_trials
       set step_slow [expr {$gap_slow - ([latest_arrival $receive_pins max] - [latest_arrival $north_pins max])}]
       set step_fast [expr {$gap_fast - ([latest_arrival $receive_pins min] - [latest_arrival $north_pins min])}]
-      if {$gap_slow < $step_slow / 2 || $gap_fast < $step_fast / 2} {
+      if {$gap_slow < $step_slow / 2 + $link_route_allowance || $gap_fast < $step_fast / 2} {
         [$north_buffer findITerm A] disconnect
         [$north_buffer findITerm A] connect $upstream
         odb::dbInst_destroy $buffer
