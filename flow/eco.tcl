@@ -776,6 +776,47 @@ if {$mode in {shift scan}} {
   puts "shift: [dict size $mux_registers] registers below the link and SPI clock muxes, $repaired_d of their D pins repaired"
   puts "shift: [llength $not_shifted] functional and macro data pins left out of the hold repair"
   set_false_path -hold -to $not_shifted
+
+  # In operation the receive inputs reach the core's registers only at
+  # the scan data pins of the chains' first registers, and those paths are
+  # bounded crossings from rx_clk to core_clk (func.sdc: the receive
+  # inputs' delay, then a maximum delay that ignores clock latency). Shift
+  # times the same paths from the tester's delay against the core clock's
+  # latency, which is looser, so that hold buffers on them can break the
+  # bound in operation: in a trial of this session on flow run 34's
+  # database, rx_velocity[0] into a BIST register's scan data pin missed it
+  # by 0.39 ns, and rx_velocity[2] and [3] by 0.23 and 0.14 ns. The bound is
+  # carried into shift here, counted from the tester's delay, so that the
+  # hold repair keeps it. In the first session the functional rounds that
+  # follow read the bound themselves; after the last, none does.
+  if {$mode == "scan"} {
+    set sdc_dir [file dirname $::env(SDC_FILE)]
+    set handle [open $sdc_dir/func.sdc]
+    set func_text [read $handle]
+    close $handle
+    set handle [open $sdc_dir/shift.sdc]
+    set shift_text [read $handle]
+    close $handle
+    if {![regexp {set rx_inputs \[get_ports \{([^\}]+)\}\]} $func_text -> rx_names] ||
+        ![regexp {set_input_delay -clock rx_clk -max ([0-9.]+) \$rx_inputs} $func_text -> rx_delay] ||
+        ![regexp {set_max_delay ([0-9.]+) -ignore_clock_latency -from \[get_clocks rx_clk\] -to \[get_clocks core_clk\]} \
+            $func_text -> crossing_bound] ||
+        ![regexp {set_input_delay -clock scan_clk -max ([0-9.]+) \$shift_inputs} $shift_text -> tester_delay]} {
+      error "shift: the receive inputs' delays and bound were not found in func.sdc and shift.sdc"
+    }
+    set core_registers {}
+    foreach inst [all_registers -edge_triggered] {
+      if {![dict exists $mux_registers [get_full_name $inst]] &&
+          ![string match RM_IHPSG13_* [get_property $inst ref_name]]} {
+        lappend core_registers $inst
+      }
+    }
+    set bound [expr {$crossing_bound - $rx_delay + $tester_delay}]
+    set_max_delay $bound -ignore_clock_latency -from [get_ports $rx_names] -to $core_registers
+    puts [format "shift: receive inputs to %d core registers bounded to %.3f ns from the tester's delay (%.3f - %.3f + %.3f)" \
+      [llength $core_registers] $bound $crossing_bound $rx_delay $tester_delay]
+    report_worst_slack -max
+  }
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
   settle
 }
