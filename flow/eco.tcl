@@ -819,6 +819,86 @@ if {$mode in {shift scan}} {
   }
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
   settle
+
+  # Scan data pins that the repair leaves short get delay cells of their
+  # own, in front of the pin and beside its register, one at a time while
+  # hold is short at either corner and setup (in this session with the
+  # bound above) keeps its margin; each step takes the largest of three
+  # delay cells or a buffer that keeps it. In a trial of this session on flow run
+  # 34's database with the bound, the repair left rx_velocity[1] into an
+  # atan2 register's scan data pin at -0.51 ns (slow) and -0.42 ns (fast),
+  # with 1.39 ns of the bound to spare at slow (RSZ-0064). A new cell's input
+  # reads its net's driver until it is routed, so the wire from the driver
+  # to the pin counts against both margins.
+  if {$mode == "scan"} {
+    set scan_data_delays 0
+    set short_pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0.05] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      if {[get_property $pin name] == "SCD"} {
+        lappend short_pins [get_full_name $pin]
+      } else {
+        puts [format "shift: %s short of hold at %.3f ns, left to the repair" [get_full_name $pin] [get_property $path slack]]
+      }
+    }
+    foreach name [lsort -unique $short_pins] {
+      set pin [get_pins $name]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set iterm [$inst findITerm SCD]
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        error "shift: $name has [llength $driver] driving pins"
+      }
+      set wire_min [expr {[get_property $pin arrival_min_rise] - [get_property $driver arrival_min_rise]}]
+      set wire_max [expr {[get_property $pin arrival_max_fall] - [get_property $driver arrival_max_fall]}]
+      set before [format "hold %.3f ns, setup %.3f ns" [get_property $pin slack_min] [get_property $pin slack_max]]
+      set added 0
+      while {$added < 6} {
+        set target [expr {$added == 0 ? 0.05 : 0.05 - $wire_min}]
+        if {[get_property [get_pins "[$inst getName]/SCD"] slack_min] >= $target} {
+          break
+        }
+        set upstream [$iterm getNet]
+        set kept 0
+        foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+          set cell_name eco_scan_scan_data_delay_$scan_data_delays
+          set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $cell_name]
+          $cell setLocation {*}[$inst getLocation]
+          $cell setPlacementStatus PLACED
+          set net [odb::dbNet_create $block $cell_name]
+          $net setSigType SIGNAL
+          [$cell findITerm A] connect $upstream
+          [$cell findITerm X] connect $net
+          $iterm disconnect
+          $iterm connect $net
+          set scd [get_pins "[$inst getName]/SCD"]
+          if {[get_property $scd slack_max] >= 0.05 + $wire_max} {
+            set kept 1
+            break
+          }
+          $iterm disconnect
+          $iterm connect $upstream
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $net
+        }
+        if {!$kept} {
+          break
+        }
+        incr scan_data_delays
+        incr added
+      }
+      set scd [get_pins "[$inst getName]/SCD"]
+      puts [format "shift: %s from %s to hold %.3f ns, setup %.3f ns (wire %.3f / %.3f ns) with %d delay cells" \
+        $name $before [get_property $scd slack_min] [get_property $scd slack_max] $wire_min $wire_max $added]
+    }
+    puts "shift: delay cells ahead of scan data pins: $scan_data_delays"
+    if {$scan_data_delays > 0} {
+      settle
+    }
+  }
 }
 
 # ------------------------------------------------------------------------------
