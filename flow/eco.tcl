@@ -829,7 +829,12 @@ if {$mode in {shift scan}} {
   # atan2 register's scan data pin at -0.51 ns (slow) and -0.42 ns (fast),
   # with 1.39 ns of the bound to spare at slow (RSZ-0064). A new cell's input
   # reads its net's driver until it is routed, so the wire from the driver
-  # to the pin counts against both margins.
+  # to the pin counts against both margins. Setup keeps 0.12 ns more: in
+  # flow run 35 (first pass of this session, 0.05 ns kept) the routed
+  # result read 0.03 to 0.11 ns less setup than the estimate less the wire
+  # on three of the four pins, from the slower slew that the routed wire
+  # gives the first cell's input, and rx_velocity[1]'s pin missed the bound
+  # by 0.015 ns with four cells.
   if {$mode == "scan"} {
     set scan_data_delays 0
     set short_pins {}
@@ -875,7 +880,7 @@ if {$mode in {shift scan}} {
           $iterm disconnect
           $iterm connect $net
           set scd [get_pins "[$inst getName]/SCD"]
-          if {[get_property $scd slack_max] >= 0.05 + $wire_max} {
+          if {[get_property $scd slack_max] >= 0.17 + $wire_max} {
             set kept 1
             break
           }
