@@ -869,11 +869,14 @@ if {$mode in {shift scan}} {
         set upstream [$iterm getNet]
         set kept 0
         foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+          # The cell and its net take different names: with one name for
+          # both, the SPEF's pins of the cell read as pins of the net and
+          # sign-off found the nets without parasitics (flow run 35).
           set cell_name eco_scan_scan_data_delay_$scan_data_delays
-          set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $cell_name]
+          set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${cell_name}_cell]
           $cell setLocation {*}[$inst getLocation]
           $cell setPlacementStatus PLACED
-          set net [odb::dbNet_create $block $cell_name]
+          set net [odb::dbNet_create $block ${cell_name}_net]
           $net setSigType SIGNAL
           [$cell findITerm A] connect $upstream
           [$cell findITerm X] connect $net
