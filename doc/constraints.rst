@@ -173,3 +173,17 @@ from ``test_mode`` to registers            9.7 ns  static input
 ``core_clk`` through ``spi_miso`` to       cut     as above
 ``spi_sclk``
 =========================================  ======  =====================================================
+
+4.4 ECO constraint
+------------------
+
+The ECO's last session repairs hold in shift on the routed database, and
+no session that reads the functional constraints follows it. In operation
+the receive inputs reach core registers only at the scan data pins of the
+chains' first registers, under the ``rx_clk`` to ``core_clk`` bound of
+section 4.1, counted from the pin with the inputs' 4.5 ns delay. That
+session therefore adds the same bound to its shift constraints, counted
+from the tester's 5 ns delay: ``set_max_delay 10.2 -ignore_clock_latency``
+from the receive inputs to the core registers (9.7 - 4.5 + 5.0, read from
+the two constraint files by ``flow/eco.tcl``). It makes the repair stricter
+and is not an exception; sign-off does not read it.

@@ -100,7 +100,9 @@ flow run 27 the tree, routing and ECO trials behind run 26. Flow runs 29
 and 31 hold the ECO trials behind runs 30 and 32, both ``make signoff``
 runs, and flow run 33, a ``make signoff`` run too, records its own trials
 (release 1.2). Flow run 34, a ``make signoff`` run, brings the test-mode
-clocks of C3 (release 1.3).
+clocks of C3 (release 1.3), and flow run 35, a ``make signoff`` run too, the
+ECO's last scan session and the transmit tap stopped short of balance
+(release 1.4).
 
 ====  ==============================================  ========  ================================================  ==============================================
 No.   Failing case                                    Severity  Fix                                               Covered by
@@ -125,6 +127,8 @@ C1    Core clock insertion 5.26 ns and skew 3.01 ns   high      clock gates move
                                                                 spread (be92111)
                                                                                                                   run 34: insertion 3.23 / 2.20 / 1.61 ns, skew
                                                                                                                   0.594 / 0.487 / 0.413 ns, pass at every corner
+                                                                                                                  run 35: insertion 3.18 / 2.14 / 1.54 ns, skew
+                                                                                                                  0.540 / 0.426 / 0.343 ns
 C2    74 read registers of the lowest frame-store     high      every register that takes a macro output into     floorplan check (``make check``, CI), which
       row stood across the macro from its pins: 462             D (read and self-test capture registers), or      fails any listed register more than 50 um off
       fF read nets, Metal4 crossings with the                   drives one macro's input from Q, is placed by     its pin edge (275 off on run 18's placement);
@@ -146,6 +150,17 @@ C3    In shift the link and SPI trees reach their     high      the ECO's shift 
                                                                 for the link port registers in operation; a
                                                                 shift hold round on the third round's routed
                                                                 wires is still to come
+                                                                ; the second round balances the transmit tap on   run 35: hold in shift +0.14 / +0.0002 / -0.054
+                                                                the latest registers and stops 0.08 ns short of   ns (slow / typical / fast), 2 endpoints at
+                                                                balance at slow (09ecab7); a last scan session    fast; port skew in shift 0.554 ns at slow
+                                                                repairs hold in shift on the third round's        (pass) (runs/35_signoff.rst)
+                                                                routed wires, under operation's bound on the
+                                                                receive inputs, and puts delay cells ahead of
+                                                                the scan data pins that the resizer leaves short
+                                                                (1f3d382 to 78f6b25); open: two scan inputs into
+                                                                the chains' first scan data pins at fast, where
+                                                                shift hold at fast and operation's bound at slow
+                                                                leave no room
 C4    Setup -1.35 ns on 14 persistence endpoints      high      the ECO repairs with the routed wires' extracted  signoff ``slack``: -0.66 ns in run 20, -1.56
       after extraction, +0.33 ns at placement                   parasitics (run 22's worst path had a nor3_1 on   ns in run 22; the persistence paths pass in
                                                                 108 fF and a hold buffer in it), moves the scan   run 26, whose -0.34 ns lies on the receive
@@ -159,6 +174,8 @@ C4    Setup -1.35 ns on 14 persistence endpoints      high      the ECO repairs 
                                                                 (1189633)
                                                                                                                   run 34: setup +0.059 ns at slow, hold +0.16 /
                                                                                                                   +0.08 / +0.02 ns in operation
+                                                                                                                  run 35: setup +0.069 ns at slow, hold +0.19 /
+                                                                                                                  +0.12 / +0.053 ns in operation
 C5    The test_mode pad pin has 2.69 ns of slew,      medium    the scan stitch buffers test_mode in groups of    signoff ``electrical``: the pad pin is within
       since repair runs under the functional case               eight as it does scan_en, and the placement       its limit in runs 20 and 22; run 30: 2 slew
       analysis                                                  repair releases the pad pin's case as well as     and 3 load pins over at slow (55 and 22 in run
@@ -205,4 +222,7 @@ C8    The ECO stage is not in ``make signoff``        medium    the ECO is a sta
                                                                 ; the shift session sets the test-mode clocks     run 34: setup met, no electrical pin over,
                                                                 and repairs hold on the link and SPI registers'   router violations 0, no antenna net
                                                                 D pins (a022b48, see C3)
+                                                                ; a fifth session (scan) repairs hold in shift    run 35: five sessions, router violations 0 and
+                                                                last, on the third round's routed wires           no antenna net after each
+                                                                (1f3d382)
 ====  ==============================================  ========  ================================================  ==============================================

@@ -349,10 +349,10 @@ registers take ``spi_sclk`` 4.6 ns after its pin at the slow corner (1.0 ns in
 flow run 33); ``spi_miso`` leaves that much later.
 
 ====================================================  ==========  ===================
-Parameter                                             Value       Flow run 34 (slow)
+Parameter                                             Value       Flow run 35 (slow)
 ====================================================  ==========  ===================
 ``spi_sclk`` period                                   40 ns min
-``spi_mosi`` valid after the falling edge             16 ns max   setup slack 0.97 ns
+``spi_mosi`` valid after the falling edge             16 ns max   setup slack 0.96 ns
 ``spi_miso`` valid after the rising edge              16 ns max   setup slack 11.5 ns
 ``spi_cs_n`` high between transfers                   100 ns min
 ``spi_cs_n`` falling to the first rising edge         20 ns min
@@ -513,6 +513,10 @@ as they do in operation, and the SPI clock mux takes it from the core tree's
 north-east tap. In operation ``spi_sclk`` passes six delay cells ahead of its
 mux and ``spi_mosi`` six ahead of its loads, so that the input's data moves
 with its clock (the ECO's shift session, ``flow/eco.tcl``; from flow run 34).
+From flow run 35 the ECO's last session (scan) repairs hold in shift again on
+the routed wires, and puts delay cells beside the first registers of chains
+1 to 3, ahead of their scan data pins (five cells in flow run 35, named
+``eco_scan_scan_data_delay_*_cell``).
 
 4.2 Scan chains
 ---------------
@@ -551,14 +555,14 @@ Input drive                             change from 0 to 5 ns after the rising e
 Output strobe                           from 15 ns after the launching edge to the next edge
 ======================================  ===================================================
 
-In flow run 34 the inputs miss hold in shift by up to 0.51 ns at the slow
-corner and 0.42 ns at the fast corner (sign-off slack check), on
-``rx_velocity[1]`` into a scan data pin; ``rx_velocity[2]`` and
-``rx_velocity[3]`` miss by up to 0.14 ns at fast. The other misses in shift
-lie inside the chip (C3 in the design review). Until hold is repaired, the
-tester must keep every input stable for at least 0.6 ns after the rising
-edge. The outputs met setup in shift with 3.49 ns to spare at the slow
-corner in flow run 34 (``tx_rgb[6]``).
+In flow run 35 the inputs meet hold in shift at the slow and typical
+corners, and miss it at the fast corner by up to 0.054 ns (sign-off slack
+check), on ``rx_velocity[2]`` and ``rx_velocity[3]`` into the scan data pins
+of the first registers of chains 2 and 3 (C3 in the design review). Until
+that is repaired, the tester must keep ``rx_velocity[3:2]`` stable for at
+least 0.1 ns after the rising edge of ``core_clk`` at its pin. The outputs
+met setup in shift with 3.58 ns to spare at the slow corner in flow run 35
+(``tx_rgb[6]``).
 
 4.4 Spare cells
 ---------------
