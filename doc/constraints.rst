@@ -14,12 +14,13 @@ fast corner (1.32 V, -40 C, minimum RC).
 
 The modes are listed below.
 
-=========  ==========================  ==========================================
-Mode       File                        Case analysis
-=========  ==========================  ==========================================
-func       ``constraints/func.sdc``    ``test_mode`` = 0
-shift      ``constraints/shift.sdc``   ``test_mode`` = 1, ``scan_en`` = 1
-=========  ==========================  ==========================================
+=========  ================================  ==========================================
+Mode       Files, in the order read          Case analysis
+=========  ================================  ==========================================
+func       ``constraints/func.sdc``,         ``test_mode`` = 0
+           ``constraints/func_scan.sdc``
+shift      ``constraints/shift.sdc``         ``test_mode`` = 1, ``scan_en`` = 1
+=========  ================================  ==========================================
 
 Every cell and net delay is derated by 5% either way (0.95 early, 1.05 late)
 in both modes. Every input sees a board transition of 1.0 ns and every output
@@ -148,6 +149,29 @@ In operation the scan chains carry no data, but their paths are still timed.
 Where a chain changes domain through a lockup latch, its path falls under
 the bound of that pair of clocks.
 
+``constraints/func_scan.sdc`` adds one exception, read after
+``func.sdc``: ``set_disable_timing -from CLK -to SCD`` on the first register
+of each of the four chains, the only core registers that ``rx_velocity[3:0]``
+reach. In operation these paths would be ``rx_clk`` to ``core_clk``
+crossings under the bound above, but they cannot occur: every scan flop's
+enable (SCE) is ``scan_en`` and ``test_mode``, which the case analysis on
+``test_mode`` holds at 0, so these registers load D. The cells' setup and
+hold checks on SCD carry no condition on SCE, so the timer keeps them under
+the case analysis. The proof is ``flow/checks/scan_enable.py``: with the two
+functional files it finds every SCE pin of the database at 0, and with
+``shift.sdc`` it fails (CI runs both on the stitched database, and
+``make signoff`` the first on the final one). Shift times the same pins
+against ``scan_clk``. Without the exception, the bound in operation and hold
+in shift at the fast corner could not both be met on these pins (flow run
+35: 0.15 ns of the bound left at slow, -0.054 ns of hold at fast). The four
+register names are the chains' first flops as stitched
+(``scan_chains.txt``); a name that matches nothing fails sign-off's
+``sdc`` check.
+
+The flow's stages read ``func.sdc`` alone, so they keep the bound on these
+pins; only the ECO's last session (section 4.4) and sign-off read
+``func_scan.sdc``.
+
 4.2 Shift mode
 --------------
 
@@ -178,12 +202,13 @@ from ``test_mode`` to registers            9.7 ns  static input
 ------------------
 
 The ECO's last session repairs hold in shift on the routed database, and
-no session that reads the functional constraints follows it. In operation
-the receive inputs reach core registers only at the scan data pins of the
-chains' first registers, under the ``rx_clk`` to ``core_clk`` bound of
-section 4.1, counted from the pin with the inputs' 4.5 ns delay. That
-session therefore adds the same bound to its shift constraints, counted
-from the tester's 5 ns delay: ``set_max_delay 10.2 -ignore_clock_latency``
-from the receive inputs to the core registers (9.7 - 4.5 + 5.0, read from
-the two constraint files by ``flow/eco.tcl``). It makes the repair stricter
-and is not an exception; sign-off does not read it.
+no session that reads the functional constraints follows it. A path from
+the receive inputs to a core register in operation would fall under the
+``rx_clk`` to ``core_clk`` bound of section 4.1, counted from the pin with
+the inputs' 4.5 ns delay. That session therefore adds the same bound to its
+shift constraints, counted from the tester's 5 ns delay:
+``set_max_delay 10.2 -ignore_clock_latency`` from the receive inputs to the
+core registers (9.7 - 4.5 + 5.0, read from the two constraint files by
+``flow/eco.tcl``), leaving out the registers that ``func_scan.sdc`` names,
+whose scan data checks operation disables. It makes the repair stricter and
+is not an exception; sign-off does not read it.

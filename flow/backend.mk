@@ -73,7 +73,7 @@ finish:      $(R)/final.odb
 # then operation, then operation twice again, each time on the round
 # before's routed wires, and scan shift last on the third round's routed
 # wires (flow/eco.tcl); the finish stage streams its result.
-$(eval $(call stamp,5_2_eco,flow/eco.tcl flow/antenna_local.tcl constraints/shift.sdc $(COMMON),$(STAMP_DIR)/5_route.sha))
+$(eval $(call stamp,5_2_eco,flow/eco.tcl flow/antenna_local.tcl constraints/shift.sdc constraints/func_scan.sdc $(COMMON),$(STAMP_DIR)/5_route.sha))
 
 $(R)/5_eco.odb: $(STAMP_DIR)/5_2_eco.sha | $(R)/5_route.odb
 	ECO_MODE=shift $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
@@ -111,7 +111,7 @@ handoff: $(R)/final.odb
 	    -log $(LOG_DIR)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
 	done
 	cp $(R)/final.gds $(HANDOFF_VIEW).gds
-	cp $(R)/scan_chains.txt constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cp $(R)/scan_chains.txt constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc $(HANDOFF_DIR)/
 	$(PYTHON_EXE) flow/handoff_readback.py \
 	  --gds        $(HANDOFF_VIEW).gds \
 	  --lef        $(HANDOFF_VIEW).lef \
@@ -120,7 +120,7 @@ handoff: $(R)/final.odb
 	  --pg-netlist $(HANDOFF_VIEW)_pg.v \
 	  --present    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef) \
 	               $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/port_timing_$(corner).txt) \
-	               $(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc pad_order.txt scan_chains.txt spare_cells.txt)
+	               $(addprefix $(HANDOFF_DIR)/,func.sdc func_scan.sdc shift.sdc pad_order.txt scan_chains.txt spare_cells.txt)
 	$(PYTHON) flow/handoff_manifest.py --dir $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
@@ -141,4 +141,6 @@ backend_checks: $(R)/final.odb
 	$(PYTHON_EXE) $(CHECKS)/min_area.py --gds $(R)/final.gds || status=1; \
 	$(PYTHON) $(CHECKS)/scan_shift.py --netlist $(R)/final.v --chains $(R)/scan_chains.txt || status=1; \
 	$(PYTHON) $(CHECKS)/bist_netlist.py --netlist $(R)/final.v || status=1; \
+	$(PYTHON) $(CHECKS)/scan_enable.py --odb $(R)/final.odb \
+	  --sdc constraints/func.sdc --sdc constraints/func_scan.sdc || status=1; \
 	exit $$status

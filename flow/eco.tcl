@@ -789,6 +789,13 @@ if {$mode in {shift scan}} {
   # carried into shift here, counted from the tester's delay, so that the
   # hold repair keeps it. In the first session the functional rounds that
   # follow read the bound themselves; after the last, none does.
+  # Sign-off's functional mode also reads func_scan.sdc, which disables the
+  # checks on the scan data pins of the registers that it names (their scan
+  # enable is held at 0 in operation), so the bound is not carried to those
+  # registers: in flow run 35 it left rx_velocity[2] and [3] short of hold
+  # in shift at the fast corner (-0.054 and -0.009 ns) with 0.15 ns of the
+  # bound to spare at the slow corner. The functional rounds read func.sdc
+  # alone and so keep the bound on them.
   if {$mode == "scan"} {
     set sdc_dir [file dirname $::env(SDC_FILE)]
     set handle [open $sdc_dir/func.sdc]
@@ -804,17 +811,33 @@ if {$mode in {shift scan}} {
         ![regexp {set_input_delay -clock scan_clk -max ([0-9.]+) \$shift_inputs} $shift_text -> tester_delay]} {
       error "shift: the receive inputs' delays and bound were not found in func.sdc and shift.sdc"
     }
+    set handle [open $sdc_dir/func_scan.sdc]
+    set func_scan_text [read $handle]
+    close $handle
+    if {![regexp {set scan_heads \[get_cells \{([^\}]+)\}\]} $func_scan_text -> scan_head_names] ||
+        ![regexp {set_disable_timing -from CLK -to SCD \$scan_heads} $func_scan_text]} {
+      error "shift: the registers whose scan data checks operation disables were not found in func_scan.sdc"
+    }
+    set scan_heads {}
+    foreach name $scan_head_names {
+      set inst [get_cells $name]
+      if {$inst == ""} {
+        error "shift: func_scan.sdc names $name, which is not in the database"
+      }
+      dict set scan_heads [get_full_name $inst] 1
+    }
     set core_registers {}
     foreach inst [all_registers -edge_triggered] {
       if {![dict exists $mux_registers [get_full_name $inst]] &&
+          ![dict exists $scan_heads [get_full_name $inst]] &&
           ![string match RM_IHPSG13_* [get_property $inst ref_name]]} {
         lappend core_registers $inst
       }
     }
     set bound [expr {$crossing_bound - $rx_delay + $tester_delay}]
     set_max_delay $bound -ignore_clock_latency -from [get_ports $rx_names] -to $core_registers
-    puts [format "shift: receive inputs to %d core registers bounded to %.3f ns from the tester's delay (%.3f - %.3f + %.3f)" \
-      [llength $core_registers] $bound $crossing_bound $rx_delay $tester_delay]
+    puts [format "shift: receive inputs to %d core registers bounded to %.3f ns from the tester's delay (%.3f - %.3f + %.3f), %d registers left out (func_scan.sdc)" \
+      [llength $core_registers] $bound $crossing_bound $rx_delay $tester_delay [dict size $scan_heads]]
     report_worst_slack -max
   }
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5

@@ -32,7 +32,9 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
     read_liberty $lib
   }
   read_db $results_dir/final.odb
+  # Operation as sign-off times it: func.sdc, then func_scan.sdc.
   read_constraints
+  read_sdc [file dirname $::env(SDC_FILE)]/func_scan.sdc
   set_propagated_clock [all_clocks]
   read_spef $results_dir/final_$corner.spef
 
