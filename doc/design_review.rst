@@ -161,6 +161,12 @@ C3    In shift the link and SPI trees reach their     high      the ECO's shift 
                                                                 the chains' first scan data pins at fast, where
                                                                 shift hold at fast and operation's bound at slow
                                                                 leave no room
+                                                                ; operation disables the setup and hold checks    run 37: hold in shift +0.19 / +0.12 / +0.035
+                                                                of the scan data pins of the chains' first        ns (slow / typical / fast), no endpoint short;
+                                                                registers (func_scan.sdc), whose scan enables it  port skew in shift 0.554 ns; slack and clocks
+                                                                holds at 0, as flow/checks/scan_enable.py shows;  pass (runs/37_signoff.rst)
+                                                                the scan session leaves those registers out of
+                                                                the bound it carries into shift (359285a)
 C4    Setup -1.35 ns on 14 persistence endpoints      high      the ECO repairs with the routed wires' extracted  signoff ``slack``: -0.66 ns in run 20, -1.56
       after extraction, +0.33 ns at placement                   parasitics (run 22's worst path had a nor3_1 on   ns in run 22; the persistence paths pass in
                                                                 108 fF and a hold buffer in it), moves the scan   run 26, whose -0.34 ns lies on the receive

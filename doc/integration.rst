@@ -37,6 +37,9 @@ File                          Content                                       Chec
 ``cfp_chip_<corner>.lib``     timing model, one file a corner               read by OpenROAD
 ``cfp_chip_<corner>.spef``    extracted parasitics, one file a corner       present and not empty
 ``func.sdc``, ``shift.sdc``   constraints of the two modes                  present and not empty
+``func_scan.sdc``             read after ``func.sdc`` in operation: the     present and not empty
+                              scan data checks of the chains' first
+                              registers are disabled
 ``pad_order.txt``             pad table with I/O cell and bond-pad centres  compared with the database
                                                                             and the pad stage's file
 ``scan_chains.txt``           flop order of the four scan chains            present and not empty
@@ -514,9 +517,12 @@ north-east tap. In operation ``spi_sclk`` passes six delay cells ahead of its
 mux and ``spi_mosi`` six ahead of its loads, so that the input's data moves
 with its clock (the ECO's shift session, ``flow/eco.tcl``; from flow run 34).
 From flow run 35 the ECO's last session (scan) repairs hold in shift again on
-the routed wires, and puts delay cells beside the first registers of chains
-1 to 3, ahead of their scan data pins (five cells in flow run 35, named
-``eco_scan_scan_data_delay_*_cell``).
+the routed wires, and can put delay cells beside the first registers of the
+chains, ahead of their scan data pins (named
+``eco_scan_scan_data_delay_*_cell``; five in flow run 35, none from flow run
+37, where the resizer's 11 hold buffers sufficed). In operation the setup
+and hold checks of those four scan data pins are disabled
+(``func_scan.sdc``), since the scan enables are held at 0 there.
 
 4.2 Scan chains
 ---------------
@@ -555,14 +561,14 @@ Input drive                             change from 0 to 5 ns after the rising e
 Output strobe                           from 15 ns after the launching edge to the next edge
 ======================================  ===================================================
 
-In flow run 35 the inputs meet hold in shift at the slow and typical
-corners, and miss it at the fast corner by up to 0.054 ns (sign-off slack
-check), on ``rx_velocity[2]`` and ``rx_velocity[3]`` into the scan data pins
-of the first registers of chains 2 and 3 (C3 in the design review). Until
-that is repaired, the tester must keep ``rx_velocity[3:2]`` stable for at
-least 0.1 ns after the rising edge of ``core_clk`` at its pin. The outputs
-met setup in shift with 3.58 ns to spare at the slow corner in flow run 35
-(``tx_rgb[6]``).
+In flow run 37 the inputs meet hold in shift at every corner (sign-off
+slack check; worst +0.035 ns at fast, on a receive capture register), so
+the tester needs no hold beyond the drive window above. In flow run 35
+``rx_velocity[3:2]`` had missed it at fast by up to 0.054 ns and needed
+0.1 ns of hold at the tester; that note no longer applies from run 37 on.
+The outputs met setup in shift with 3.58 ns to spare at the slow corner in
+flow run 35 (``tx_rgb[6]``). Run 37's worst setup in shift, +2.27 ns at
+slow, lies on ``rst_n``'s 9.7 ns bound; its output figure was not read.
 
 4.4 Spare cells
 ---------------

@@ -45,6 +45,7 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 33    ``33_signoff.rst``           sign-off        +0.165 ns   0          +0.010 ns  n/a       0      2.62 mm2
 34    ``34_signoff.rst``           sign-off        +0.059 ns   0          +0.019 ns  n/a       0      2.62 mm2
 35    ``35_signoff.rst``           sign-off        +0.069 ns   0          +0.053 ns  n/a       0      2.62 mm2
+37    ``37_signoff.rst``           sign-off        +0.073 ns   0          +0.053 ns  n/a       0      2.62 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -90,4 +91,7 @@ showed run 33 until run 34. Run 34's WNS and hold are sign-off's, its TNS
 sign-off's too (no setup miss); ``routed.png``, ``ir_vdd.png`` and
 ``ir_vss.png`` showed run 34 until run 35. Run 35's WNS and hold are
 sign-off's, its TNS sign-off's too (no setup miss); ``routed.png``,
-``ir_vdd.png`` and ``ir_vss.png`` now show run 35.
+``ir_vdd.png`` and ``ir_vss.png`` now show run 35. Run 37's WNS and hold
+are sign-off's, its TNS sign-off's too (no setup miss); run 36, a
+``make signoff`` from an empty build folder at the same commits, started
+before it and ended after it.

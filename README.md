@@ -20,63 +20,61 @@ database) coloured by unit.
 
 ## Status
 
-The design is **not signed off**. Flow run 35 is the latest `make signoff`,
-and its database and views are release 1.4, the hand-off.
+The design is **not signed off**: one 'tool:' row stays open. Flow run 37
+is the latest `make signoff` to end; its verdict was **SIGNOFF OPEN** with
+27 checks passed, none failed, and only routing open, on the top_layer
+'tool:' row (below). Slack passes in both modes at every corner, and so do
+clocks (port skew), electrical, constrained, exceptions, drc, LVS,
+antenna, IR and power. `make signoff` ended with status 0: every own check
+passed. Run 36, a `make signoff` from an empty build folder at the same
+commits, had not ended when this was written; release 1.4 (run 35) stays
+the hand-off until it has.
 
-Run 35 ran in the clone of runs 32 to 34, on 8 threads, and reused run
-32's stages through routing (commit 13f59af) and run 34's first two ECO
-sessions (shift and func, commit a022b48), whose inputs had not changed for
-those modes. The ECO's second session ran by hand at 09ecab7, its third at
-1f3d382, and its new fifth session (scan) by hand three times, the last at
-78f6b25; the stage stamps were brought to each commit before the session
-it changed wrote its result. The finish stage, the sign-off command, the
-hand-off and the own checks ran inside `make signoff` at 78f6b25, with
-the pending list's rows for run 35 (b330dbb). `runs/35_signoff.rst` gives
-the details. `signoff/pending` was then narrowed to the fast corner for
-hold in shift (73de590), and a partial run of the slack and clocks checks
-on the same database with it gave the same open item.
+Run 37 ran in the clone of runs 32 to 35, on 4 threads, at commit cd84ac4,
+and reused run 35's stages through the ECO's third session, whose code had
+not changed for those modes; the ECO's scan session ran by hand on that
+database after the stamps were brought to cd84ac4, and the finish stage,
+the sign-off command, the hand-off and the own checks ran inside `make
+signoff` (`runs/37_signoff.rst`).
 
-The verdict was **SIGNOFF OPEN**, with no failed check: 26 checks
-passed, and slack (hold in scan shift at the fast corner only, C3) and
-routing (the 'tool:' row only) stayed open under rows of `signoff/pending`.
-Port skew in shift now passes, and hold in shift passes at slow and
-typical. drc (no marker, with the 1,068 markers where bond pads meet their I/O cells inside the black-boxed pad cells not counted by the command), LVS, antenna, IR and power pass.
-`make signoff` ended with status 0: every own check passed.
+Against run 35, run 37 closes hold in scan shift (C3). In operation every
+scan enable is held at 0, so the scan data pins of the chains' first
+registers, the only core registers that the scan inputs reach, cannot
+capture; their setup and hold checks, which carry no condition on the
+enable, are disabled in operation (`constraints/func_scan.sdc`,
+`doc/constraints.rst` section 4.1), and `flow/checks/scan_enable.py`
+shows every scan enable pin at 0 under the functional constraints (and
+fails under shift's). Without the bound of operation on those pins, the
+ECO's scan session met hold in shift with 11 hold buffers and no delay
+cells: hold in shift +0.19 / +0.12 / +0.035 ns at slow, typical and fast
+(run 35: +0.14 / +0.0002 / -0.054 ns).
 
-Against run 34, run 35 takes scan shift to two endpoints (C3):
-- the ECO's second session balances the link clock's transmit tap on the
-  latest register of each end and stops 0.08 ns short of balance at slow,
-  what routing added to it in run 34 (7 delay buffers, 8 in run 34): port
-  skew in shift 0.554 ns at slow (run 34: 0.615 ns; 0.6 allowed), and in
-  operation 0.063 ns by an own timing session on the sign-off command's
-  constraints and the ECO's extraction (run 34: 0.12 ns; 0.5 allowed);
-- a fifth ECO session (scan) repairs hold in shift again on the third
-  round's routed wires, under operation's bound on the receive inputs
-  (`doc/constraints.rst`, section 4.4), and puts delay cells ahead of the
-  scan data pins that the resizer leaves short: hold in shift +0.14 /
-  +0.0002 / -0.054 ns at slow, typical and fast (run 34: -0.51 / -0.46 /
-  -0.42 ns), on 0 / 0 / 2 endpoints (7 / 7 / 13).
-
-| Check | Run 33 (release 1.2) | Run 34 (release 1.3) | Run 35 (release 1.4) | Cause of what stays open |
+| Check | Run 34 (release 1.3) | Run 35 (release 1.4) | Run 37 | Cause of what stays open |
 | --- | --- | --- | --- | --- |
-| Setup, func, slow | +0.165 ns | +0.059 ns | +0.069 ns | |
-| Hold, func, slow / typical / fast | +0.14 / +0.06 / +0.01 ns | +0.16 / +0.08 / +0.02 ns | +0.19 / +0.12 / +0.053 ns | |
-| Hold, shift, slow / typical / fast | -2.59 / -1.75 / -1.26 ns | -0.51 / -0.46 / -0.42 ns | +0.14 / +0.0002 / -0.054 ns | scan inputs into the chains' first scan data pins: shift hold at fast against operation's bound on the same paths at slow (C3) |
-| Port skew, func, slow | pass (0.12 ns) | pass (0.12 ns) | pass (0.063 ns, own session) | |
-| Port skew, shift, slow | 2.22 ns | 0.615 ns (0.6 allowed) | pass (0.554 ns) | |
-| Clock tree (own check), slow: insertion / skew | 3.18 / 0.56 ns | 3.23 / 0.594 ns | 3.18 / 0.540 ns | |
-| Clock-pin slew, typical | 98 ps | 95 ps | 94 ps | |
+| Setup, func, slow | +0.059 ns | +0.069 ns | +0.073 ns | |
+| Hold, func, slow / typical / fast | +0.16 / +0.08 / +0.02 ns | +0.19 / +0.12 / +0.053 ns | +0.19 / +0.12 / +0.053 ns | |
+| Hold, shift, slow / typical / fast | -0.51 / -0.46 / -0.42 ns | +0.14 / +0.0002 / -0.054 ns | +0.19 / +0.12 / +0.035 ns | |
+| Port skew, func, slow | pass (0.12 ns) | pass (0.063 ns, own session) | pass | |
+| Port skew, shift, slow | 0.615 ns (0.6 allowed) | pass (0.554 ns) | pass (0.554 ns) | |
+| Clock tree (own check), slow: insertion / skew | 3.23 / 0.594 ns | 3.18 / 0.540 ns | 3.18 / 0.540 ns | |
+| Clock-pin slew, typical | 95 ps | 94 ps | 94 ps | |
 | Slew / capacitance / fanout, slow | 0 / 0 / 0 pins | 0 / 0 / 0 pins | 0 / 0 / 0 pins | |
 | Routing check | top_layer only | top_layer only | top_layer only | bond pads on TopMetal2 counted as signals (tool row) |
 | Antenna | 0 | 0 | 0 | |
 | LVS, parasitics | pass, pass | pass, pass | pass, pass | |
 | DRC | 0 | 0 | 0 | |
 
-The own checks in run 35: the clock-tree check passed (insertion 3.18 / 2.14 / 1.54 ns and skew 0.540 / 0.426 / 0.343 ns at slow, typical and fast), and so did the floorplan, decap (80.9%), spares (2.58%), TM2.bR, signal-layer, minimum-area, scan-shift (2,052 bits over 4 chains), BIST and four-state reset checks; `make handoff` read back 18 views.
+drc counts no marker in run 37 (the 1,068 markers where bond pads meet
+their I/O cells inside the black-boxed pad cells are not counted by the
+command). The own checks in run 37: the clock-tree check passed (insertion
+3.18 / 2.14 / 1.54 ns and skew 0.540 / 0.426 / 0.341 ns at slow, typical and
+fast), and so did the floorplan, decap (80.9%), spares (2.58%), TM2.bR,
+signal-layer, minimum-area, scan-shift (2,052 bits over 4 chains), BIST,
+scan-enable and four-state reset checks; `make handoff` read back 19 views.
 
 One routing item stands as a 'tool:' row, with the project's own check in
 its place. The routing check counts the 71 bond-pad ports on TopMetal2 as
-signals above Metal5 (retried in run 35, as before), and
+signals above Metal5 (retried in run 37, as before), and
 `flow/checks/signal_layers.py` finds no signal wire above Metal5. The
 limit (signals on Metal1 to Metal5, ports included) cannot hold for a
 padded die.
@@ -122,23 +120,24 @@ ba90d6c. Its open items are listed in `runs/22_release.rst`:
 
 ## Targets
 
-The table gives flow run 35's figures (commit 78f6b25 for the finish stage
-and the sign-off, ECO sessions as in `runs/35_signoff.rst`).
+The table gives flow run 37's figures (commit cd84ac4 for the ECO's scan
+session, the finish stage and the sign-off; earlier stages as in
+`runs/37_signoff.rst`).
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
 | Cells (planned size) | 40,931, the frozen netlist (locked ceiling 62,000) | 40,931 synthesized, pads and macros included | signoff `size` |
 | Die area | at most 8,226,000 um2 | 8,225,424 um2 (2,868 um die, 2,147.04 um core) | signoff `goals` |
-| Macros, pads | 9 at 3 taps, 91 | 9, 91 | flow run 35 |
+| Macros, pads | 9 at 3 taps, 91 | 9, 91 | flow run 37 |
 | Throughput | at least 100 MS/s | 100.00 MS/s | bench run `workload` |
 | Bench runs, RTL and netlists | all pass | pass | signoff `bench`, `gatesim` |
 | Coverage, mutants | 90% / 90%; 85% / 70% | pass | signoff `coverage`, `mutants` |
 | Equivalence, structure, crossings | pass | pass | signoff `equiv`, `rtl`, `structure`, `crossings` |
-| Setup, extracted, func / shift | 0 | +0.069 ns / +2.27 ns (slow) | signoff `slack` |
+| Setup, extracted, func / shift | 0 | +0.073 ns / +2.27 ns (slow) | signoff `slack` |
 | Hold, extracted, func | 0 | +0.19 / +0.12 / +0.053 ns (slow / typical / fast) | signoff `slack` |
-| Hold, extracted, shift | 0 | +0.14 / +0.0002 / -0.054 ns (open at fast, C3) | signoff `slack` |
-| Link port registers, func / shift | within 0.5 ns / 0.6 ns of their mean | pass (0.063 ns, own session) / 0.554 ns (slow) | signoff `clocks` |
-| Core clock insertion / skew | 3.5 ns / 0.6 ns | 3.18 / 0.540 ns slow, 2.14 / 0.426 ns typical, 1.54 / 0.343 ns fast | `flow/checks/clock_tree.py` |
+| Hold, extracted, shift | 0 | +0.19 / +0.12 / +0.035 ns (slow / typical / fast) | signoff `slack` |
+| Link port registers, func / shift | within 0.5 ns / 0.6 ns of their mean | pass / 0.554 ns (slow) | signoff `clocks` |
+| Core clock insertion / skew | 3.5 ns / 0.6 ns | 3.18 / 0.540 ns slow, 2.14 / 0.426 ns typical, 1.54 / 0.341 ns fast | `flow/checks/clock_tree.py` |
 | Clock-pin slew, typical | 150 ps | 94 ps | signoff `clocks` |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | signoff `electrical` |
 | Power at the workload | estimated 100 to 150 mW | 80.4 mW (typical, activity of run `workload`) | signoff `power` |
@@ -148,38 +147,23 @@ and the sign-off, ECO sessions as in `runs/35_signoff.rst`).
 | Interface registers at their macros | within 50 um of the pin edge | 938 of 938 | `flow/check_floorplan.py` |
 | TM2.bR spacing, signal layers | clean | clean | own checks in `flow/checks/` |
 | Minimum metal area | clean | clean | `flow/checks/min_area.py` |
-| Router violations | 0 | 0 after the ECO | flow run 35 |
+| Router violations | 0 | 0 after the ECO | flow run 37 |
 | Routing, antennas | clean | no short, no open, no marker; no antenna net | signoff `routing`, `antenna` |
 | DRC, LVS | clean, no waiver | pass, pass | signoff `drc`, `lvs` |
 | Scan shift, BIST, four-state reset, final netlist | pass | pass | own scripts |
+| Scan enables held at 0 in operation (proof of `func_scan.sdc`) | every SCE pin | 4,673 of 4,673 | `flow/checks/scan_enable.py` |
 
 ## Open items and what limits them
 
-- **Hold in shift at fast (C3).** Run 35 leaves two endpoints at the fast
-  corner: the scan inputs `rx_velocity[2]` and `rx_velocity[3]` into the
-  scan data pins of the first registers of chains 2 and 3 (-0.054 ns
-  and -0.009 ns). In operation the same paths are crossings from `rx_clk`
-  to `core_clk` under the 9.7 ns bound, and sign-off times them in both
-  modes. Shift hold at fast needs 1.37 ns from the pin on `write_macro[2]`'s
-  path, and the bound at slow allows 4.87 ns: the pad takes 0.05 ns rising
-  at fast and 1.32 ns falling at slow, which leaves 1.32 ns needed at fast
-  against 3.55 ns allowed at slow, a ratio of 2.7. Delay cells cost that
-  much at slow for what they give at fast (0.64 against 0.24 ns for
-  `sg13g2_dlygate4sd3_1`), and this path's buffer on a 0.25 pF wire costs
-  more (0.24 against 0.07 ns). The resizer stopped on it (RSZ-0064), and
-  the ECO's own delay cells stopped at their setup margin, with the bound
-  met by 0.15 ns (own timing session). Three attempts ran: the test-mode clocks of run 34, the
-  scan session's hold repair under the bound, and its delay cells. Left
-  untried: an exception in operation for the scan data pins (the scan
-  enable is held low there), which changes every stage's constraints; scan
-  inputs that enter each chain at a register of the link domain (a new
-  scan stitch); or an earlier shift clock for the chains' first registers.
-- **Little margin in operation.** Setup +0.069 ns at slow, hold +0.053 ns
-  at fast and core clock skew 0.540 ns at slow (0.6 allowed) are met,
-  with little to spare.
+- **Routing, top_layer ('tool:' row).** The routing check counts the 71
+  bond-pad ports on TopMetal2 as signals above Metal5; the pad ring needs
+  them there. `flow/checks/signal_layers.py` stands in and passes.
+- **Little margin.** Setup in operation +0.073 ns at slow, hold in
+  operation +0.053 ns and in shift +0.035 ns at fast, and core clock skew
+  0.540 ns at slow (0.6 allowed) are met, with little to spare (run 37).
 - **SPI clock insertion in operation.** The SPI registers take `spi_sclk`
   4.6 ns after its pin at slow (six delay cells ahead of its mux); the SPI
-  input's setup in run 35 is +0.96 ns at slow (1.38 ns in run 33), +1.37 ns
+  input's setup in run 35 was +0.96 ns at slow (1.38 ns in run 33), +1.37 ns
   at typical and +1.65 ns at fast, the worst functional paths at the last
   two.
 - **Verification gaps.** Surviving mutants and the other gaps are listed
@@ -193,10 +177,11 @@ final database and reads every view back: `cfp_chip.gds` (seal ring, metal
 fill, Activ and GatPoly fill), `cfp_chip.v` and `cfp_chip_pg.v` (netlists
 without and with supply pins), `pad_order.txt` (checked against the
 database and `flow/pad_order.txt`), `cfp_chip.lef`, `cfp_chip_<corner>.lib`
-and `cfp_chip_<corner>.spef` for slow, typical and fast, `func.sdc` and
+and `cfp_chip_<corner>.spef` for slow, typical and fast, `func.sdc`, `func_scan.sdc` and
 `shift.sdc`, `scan_chains.txt`, `spare_cells.txt`, `port_timing_<corner>.txt`
 and `manifest.txt` with each file's size and sha256 and the commit. In runs
-30 and 32 to 35 all 18 views were read back. Run 35's views are
+30 and 32 to 35 all 18 views were read back, and in run 37 all 19, with
+`func_scan.sdc`. Run 35's views are
 release 1.4 (manifest commit 78f6b25), run 34's were release 1.3
 (manifest commit a5024c4), run 33's release 1.2 (manifest commit f146dc2)
 and run 30's release 1.1 (manifest commit ce54dbf); run 32's were not
