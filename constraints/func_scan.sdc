@@ -13,7 +13,7 @@
 # cells' setup and hold checks on SCD carry no condition on SCE, so the timer
 # keeps them under the case analysis. The checks are disabled on these four
 # registers only; shift.sdc times the same pins against the scan clock, and
-# flow/checks/scan_enable.tcl shows every SCE pin at 0 under these two files.
+# flow/checks/scan_enable.py shows every SCE pin at 0 under these two files.
 # The registers are the chains' first flops as stitched (scan_chains.txt).
 set scan_heads [get_cells {
   u_core/u_mbist/u_line_group/march_read_data[63]$_DFF_P_
