@@ -102,7 +102,10 @@ runs, and flow run 33, a ``make signoff`` run too, records its own trials
 (release 1.2). Flow run 34, a ``make signoff`` run, brings the test-mode
 clocks of C3 (release 1.3), and flow run 35, a ``make signoff`` run too, the
 ECO's last scan session and the transmit tap stopped short of balance
-(release 1.4).
+(release 1.4). Flow run 37, a ``make signoff`` run on run 35's stages,
+brings the disabled scan data checks of C3, and flow run 36, ``make
+signoff`` from an empty build folder at the same commits, gives the same
+figures (release 1.5).
 
 ====  ==============================================  ========  ================================================  ==============================================
 No.   Failing case                                    Severity  Fix                                               Covered by
@@ -167,6 +170,8 @@ C3    In shift the link and SPI trees reach their     high      the ECO's shift 
                                                                 holds at 0, as flow/checks/scan_enable.py shows;  pass (runs/37_signoff.rst)
                                                                 the scan session leaves those registers out of
                                                                 the bound it carries into shift (359285a)
+                                                                                                                  run 36 (make signoff from an empty build
+                                                                                                                  folder): the same figures
 C4    Setup -1.35 ns on 14 persistence endpoints      high      the ECO repairs with the routed wires' extracted  signoff ``slack``: -0.66 ns in run 20, -1.56
       after extraction, +0.33 ns at placement                   parasitics (run 22's worst path had a nor3_1 on   ns in run 22; the persistence paths pass in
                                                                 108 fF and a hold buffer in it), moves the scan   run 26, whose -0.34 ns lies on the receive
@@ -231,4 +236,8 @@ C8    The ECO stage is not in ``make signoff``        medium    the ECO is a sta
                                                                 ; a fifth session (scan) repairs hold in shift    run 35: five sessions, router violations 0 and
                                                                 last, on the third round's routed wires           no antenna net after each
                                                                 (1f3d382)
+                                                                ; make signoff runs every stage from an empty     run 36: from an empty build folder, every
+                                                                build folder, the ECO's five sessions among       stage's result byte-identical to the runs
+                                                                them, with no stamp brought forward (run 36 at    before; SIGNOFF OPEN on the tool row only,
+                                                                359285a and cd84ac4)                              make signoff status 0 (runs/36_signoff.rst)
 ====  ==============================================  ========  ================================================  ==============================================

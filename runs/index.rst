@@ -45,6 +45,7 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 33    ``33_signoff.rst``           sign-off        +0.165 ns   0          +0.010 ns  n/a       0      2.62 mm2
 34    ``34_signoff.rst``           sign-off        +0.059 ns   0          +0.019 ns  n/a       0      2.62 mm2
 35    ``35_signoff.rst``           sign-off        +0.069 ns   0          +0.053 ns  n/a       0      2.62 mm2
+36    ``36_signoff.rst``           sign-off        +0.073 ns   0          +0.053 ns  n/a       0      2.62 mm2
 37    ``37_signoff.rst``           sign-off        +0.073 ns   0          +0.053 ns  n/a       0      2.62 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
@@ -91,7 +92,8 @@ showed run 33 until run 34. Run 34's WNS and hold are sign-off's, its TNS
 sign-off's too (no setup miss); ``routed.png``, ``ir_vdd.png`` and
 ``ir_vss.png`` showed run 34 until run 35. Run 35's WNS and hold are
 sign-off's, its TNS sign-off's too (no setup miss); ``routed.png``,
-``ir_vdd.png`` and ``ir_vss.png`` now show run 35. Run 37's WNS and hold
-are sign-off's, its TNS sign-off's too (no setup miss); run 36, a
+``ir_vdd.png`` and ``ir_vss.png`` showed run 35 until run 36. Run 37's WNS and hold
+are sign-off's, its TNS sign-off's too (no setup miss). Run 36, a
 ``make signoff`` from an empty build folder at the same commits, started
-before it and ended after it.
+before run 37 and ended after it, with the same figures;
+``routed.png``, ``ir_vdd.png`` and ``ir_vss.png`` now show run 36.

@@ -11,7 +11,7 @@ the registers, the color map and the memory BIST.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed die of flow run 35 (`runs/35_signoff.rst`), with
+The picture is the routed die of flow run 36 (`runs/36_signoff.rst`), with
 the cell density over the macros: the frame-store stack in the north-west
 with its 150 um gap and row channels, the line buffers in the south, the
 color map in the north-east and the pad ring round the die.
@@ -20,24 +20,29 @@ database) coloured by unit.
 
 ## Status
 
-The design is **not signed off**: one 'tool:' row stays open. Flow run 37
-is the latest `make signoff` to end; its verdict was **SIGNOFF OPEN** with
-27 checks passed, none failed, and only routing open, on the top_layer
-'tool:' row (below). Slack passes in both modes at every corner, and so do
-clocks (port skew), electrical, constrained, exceptions, drc, LVS,
-antenna, IR and power. `make signoff` ended with status 0: every own check
-passed. Run 36, a `make signoff` from an empty build folder at the same
-commits, had not ended when this was written; release 1.4 (run 35) stays
-the hand-off until it has.
+The design is **not signed off**: one 'tool:' row stays open, and nothing
+else. Flow run 36 is `make signoff` from an empty build folder in a fresh
+clone (stages from commit 359285a, the sign-off command's pending list
+from cd84ac4, which changes nothing that a stage reads; 8 threads). Every
+stage ran from its stamp, none brought forward by hand. Its verdict was
+**SIGNOFF OPEN** with 27 checks passed, none failed, and only routing
+open, on the top_layer 'tool:' row (below). Slack passes in both modes at
+every corner, and so do clocks (port skew), electrical, constrained,
+exceptions, drc, LVS, antenna, IR and power. `make signoff` ended with
+status 0: every own check passed. Run 36's database and views are release
+1.5, the hand-off (`runs/36_signoff.rst`).
 
-Run 37 ran in the clone of runs 32 to 35, on 4 threads, at commit cd84ac4,
-and reused run 35's stages through the ECO's third session, whose code had
-not changed for those modes; the ECO's scan session ran by hand on that
-database after the stamps were brought to cd84ac4, and the finish stage,
-the sign-off command, the hand-off and the own checks ran inside `make
-signoff` (`runs/37_signoff.rst`).
+Flow run 37, `make signoff` in the clone of runs 32 to 35 on 4 threads
+(the ECO's scan session by hand, then the rest inside `make signoff` at
+cd84ac4), ended first with the same verdict (`runs/37_signoff.rst`). Each
+of run 36's stage results equals byte for byte what runs 32, 34, 35 and
+37 wrote, and its 88 sign-off figures equal run 37's but for the RTL
+simulation's run time, so the tables below give both. Since then
+d16a436 has corrected a comment in `constraints/func_scan.sdc` (the check's
+file name), which makes a `make` from it run the ECO again; the hand-off's
+copy carries the old comment.
 
-Against run 35, run 37 closes hold in scan shift (C3). In operation every
+Against run 35, runs 36 and 37 close hold in scan shift (C3). In operation every
 scan enable is held at 0, so the scan data pins of the chains' first
 registers, the only core registers that the scan inputs reach, cannot
 capture; their setup and hold checks, which carry no condition on the
@@ -49,7 +54,7 @@ ECO's scan session met hold in shift with 11 hold buffers and no delay
 cells: hold in shift +0.19 / +0.12 / +0.035 ns at slow, typical and fast
 (run 35: +0.14 / +0.0002 / -0.054 ns).
 
-| Check | Run 34 (release 1.3) | Run 35 (release 1.4) | Run 37 | Cause of what stays open |
+| Check | Run 34 (release 1.3) | Run 35 (release 1.4) | Runs 36 and 37 (release 1.5) | Cause of what stays open |
 | --- | --- | --- | --- | --- |
 | Setup, func, slow | +0.059 ns | +0.069 ns | +0.073 ns | |
 | Hold, func, slow / typical / fast | +0.16 / +0.08 / +0.02 ns | +0.19 / +0.12 / +0.053 ns | +0.19 / +0.12 / +0.053 ns | |
@@ -64,9 +69,9 @@ cells: hold in shift +0.19 / +0.12 / +0.035 ns at slow, typical and fast
 | LVS, parasitics | pass, pass | pass, pass | pass, pass | |
 | DRC | 0 | 0 | 0 | |
 
-drc counts no marker in run 37 (the 1,068 markers where bond pads meet
+drc counts no marker in runs 36 and 37 (the 1,068 markers where bond pads meet
 their I/O cells inside the black-boxed pad cells are not counted by the
-command). The own checks in run 37: the clock-tree check passed (insertion
+command). The own checks in runs 36 and 37: the clock-tree check passed (insertion
 3.18 / 2.14 / 1.54 ns and skew 0.540 / 0.426 / 0.341 ns at slow, typical and
 fast), and so did the floorplan, decap (80.9%), spares (2.58%), TM2.bR,
 signal-layer, minimum-area, scan-shift (2,052 bits over 4 chains), BIST,
@@ -74,14 +79,24 @@ scan-enable and four-state reset checks; `make handoff` read back 19 views.
 
 One routing item stands as a 'tool:' row, with the project's own check in
 its place. The routing check counts the 71 bond-pad ports on TopMetal2 as
-signals above Metal5 (retried in run 37, as before), and
+signals above Metal5 (retried in runs 36 and 37, as before), and
 `flow/checks/signal_layers.py` finds no signal wire above Metal5. The
 limit (signals on Metal1 to Metal5, ports included) cannot hold for a
 padded die.
 
 ## Releases
 
-Release 1.4 is flow run 35's database and views (stages as above;
+Release 1.5 is flow run 36's database and views (`make signoff` from an
+empty build folder; `runs/36_signoff.rst`), from `make handoff` in the same
+run (manifest commit cd84ac4). It meets setup and hold in operation and in
+scan shift at every corner and port skew in both modes; it has no slew,
+load or fanout pin over, no antenna net, no DRC marker, no short or open,
+is LVS clean, and its core clock meets the insertion and skew targets at
+every corner. In operation the setup and hold checks of the four chains'
+first scan data pins are disabled (`func_scan.sdc`, in the hand-off). Its
+only open item is the top_layer 'tool:' row.
+
+Release 1.4 was flow run 35's database and views (stages reused by hand;
 `runs/35_signoff.rst`), from `make handoff` in the same run (manifest
 commit 78f6b25). It meets setup and hold in operation at every corner,
 port skew in operation and in shift, and hold in shift at slow and
@@ -120,15 +135,14 @@ ba90d6c. Its open items are listed in `runs/22_release.rst`:
 
 ## Targets
 
-The table gives flow run 37's figures (commit cd84ac4 for the ECO's scan
-session, the finish stage and the sign-off; earlier stages as in
-`runs/37_signoff.rst`).
+The table gives flow run 36's figures (`make signoff` from an empty build
+folder, stages at 359285a, sign-off at cd84ac4; run 37's are the same).
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
 | Cells (planned size) | 40,931, the frozen netlist (locked ceiling 62,000) | 40,931 synthesized, pads and macros included | signoff `size` |
 | Die area | at most 8,226,000 um2 | 8,225,424 um2 (2,868 um die, 2,147.04 um core) | signoff `goals` |
-| Macros, pads | 9 at 3 taps, 91 | 9, 91 | flow run 37 |
+| Macros, pads | 9 at 3 taps, 91 | 9, 91 | flow run 36 |
 | Throughput | at least 100 MS/s | 100.00 MS/s | bench run `workload` |
 | Bench runs, RTL and netlists | all pass | pass | signoff `bench`, `gatesim` |
 | Coverage, mutants | 90% / 90%; 85% / 70% | pass | signoff `coverage`, `mutants` |
@@ -147,7 +161,7 @@ session, the finish stage and the sign-off; earlier stages as in
 | Interface registers at their macros | within 50 um of the pin edge | 938 of 938 | `flow/check_floorplan.py` |
 | TM2.bR spacing, signal layers | clean | clean | own checks in `flow/checks/` |
 | Minimum metal area | clean | clean | `flow/checks/min_area.py` |
-| Router violations | 0 | 0 after the ECO | flow run 37 |
+| Router violations | 0 | 0 after the ECO | flow run 36 |
 | Routing, antennas | clean | no short, no open, no marker; no antenna net | signoff `routing`, `antenna` |
 | DRC, LVS | clean, no waiver | pass, pass | signoff `drc`, `lvs` |
 | Scan shift, BIST, four-state reset, final netlist | pass | pass | own scripts |
@@ -160,7 +174,7 @@ session, the finish stage and the sign-off; earlier stages as in
   them there. `flow/checks/signal_layers.py` stands in and passes.
 - **Little margin.** Setup in operation +0.073 ns at slow, hold in
   operation +0.053 ns and in shift +0.035 ns at fast, and core clock skew
-  0.540 ns at slow (0.6 allowed) are met, with little to spare (run 37).
+  0.540 ns at slow (0.6 allowed) are met, with little to spare (run 36).
 - **SPI clock insertion in operation.** The SPI registers take `spi_sclk`
   4.6 ns after its pin at slow (six delay cells ahead of its mux); the SPI
   input's setup in run 35 was +0.96 ns at slow (1.38 ns in run 33), +1.37 ns
@@ -180,8 +194,9 @@ database and `flow/pad_order.txt`), `cfp_chip.lef`, `cfp_chip_<corner>.lib`
 and `cfp_chip_<corner>.spef` for slow, typical and fast, `func.sdc`, `func_scan.sdc` and
 `shift.sdc`, `scan_chains.txt`, `spare_cells.txt`, `port_timing_<corner>.txt`
 and `manifest.txt` with each file's size and sha256 and the commit. In runs
-30 and 32 to 35 all 18 views were read back, and in run 37 all 19, with
-`func_scan.sdc`. Run 35's views are
+30 and 32 to 35 all 18 views were read back, and in runs 36 and 37 all
+19, with `func_scan.sdc`. Run 36's views are release 1.5 (manifest commit
+cd84ac4). Run 35's views are
 release 1.4 (manifest commit 78f6b25), run 34's were release 1.3
 (manifest commit a5024c4), run 33's release 1.2 (manifest commit f146dc2)
 and run 30's release 1.1 (manifest commit ce54dbf); run 32's were not
