@@ -64,12 +64,22 @@ synth: $(RESULTS_DIR)/1_2_yosys.v
 # Own stages on saved databases
 # ------------------------------------------------------------------------------
 
+# The global placer's result depends on its thread count, and with several
+# threads on how the machine schedules them: four placements of one
+# database on eight threads gave three different results, and two on one
+# thread gave the same (flow run 38). That stage runs on one thread, with
+# OpenMP's thread count set to match, so that its result does not depend on
+# the machine. The stages after it, up to detailed placement, gave the same
+# result on four threads as on eight.
+STAGE_THREADS_3_1_global_place := 1
+
 # stage name, script, stage before, its output, this stage's output, and any
 # further scripts that the stage sources
 define stage
 $(eval $(call stamp,$(1),flow/$(2).tcl $(6) $(COMMON),$(STAMP_DIR)/$(3).sha))
 $(5): $(STAMP_DIR)/$(1).sha | $(4)
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(LOG_DIR)/$(1).log flow/$(2).tcl
+	$(if $(STAGE_THREADS_$(1)),OMP_NUM_THREADS=$(STAGE_THREADS_$(1)) )$(OPENROAD) -exit -no_init \
+	  -threads $(or $(STAGE_THREADS_$(1)),$(NUM_CORES)) -log $(LOG_DIR)/$(1).log flow/$(2).tcl
 endef
 
 R := $(RESULTS_DIR)
@@ -126,6 +136,14 @@ ci: $(RESULTS_DIR)/3_1_scan_stitch.odb
 clean:
 	rm -rf $(BUILD)/flow
 
+# Each stage result's checksum, with the host and the tool versions, for a
+# run record; with REFERENCE=FILE (a run record's copy), it fails on the
+# first stage whose result differs.
+.PHONY: stage_hashes
+stage_hashes:
+	$(PYTHON) flow/stage_hashes.py --results $(RESULTS_DIR) \
+	  --output $(abspath $(BUILD))/stage_hashes.txt $(if $(REFERENCE),--compare $(REFERENCE))
+
 # Scan stitching, the stages after placement and the hand-off views
 include flow/backend.mk
 
@@ -143,4 +161,5 @@ signoff: $(RESULTS_DIR)/final.odb
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory backend_checks || status=1; \
 	$(PYTHON) tests/reset_four_state.py || status=1; \
+	$(MAKE) --no-print-directory stage_hashes || status=1; \
 	exit $$status

@@ -87,7 +87,7 @@ $(R)/5_eco.odb: $(STAMP_DIR)/5_2_eco.sha | $(R)/5_route.odb
 	ECO_MODE=scan $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
 	  -log $(LOG_DIR)/5_6_eco_scan.log flow/eco.tcl
 
-$(eval $(call stage,6_finish,finish,5_2_eco,$(R)/5_eco.odb,$(R)/final.odb))
+$(eval $(call stage,6_finish,finish,5_2_eco,$(R)/5_eco.odb,$(R)/final.odb,flow/gds_finish.py))
 
 eco: $(R)/5_eco.odb
 

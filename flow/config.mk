@@ -48,6 +48,9 @@ export SYNTH_HDL_FRONTEND   = slang
 export SYNTH_HIERARCHICAL   = 1
 export ABC_AREA             = 1
 export REMOVE_ABC_BUFFERS   = 1
+# The netlist keeps no source-file attributes, whose paths name the folder
+# of the checkout, so that its checksum is the same in every checkout.
+export SYNTH_REPEATABLE_BUILD = 1
 export DONT_BUFFER_PORTS    = 1
 
 # ABC takes input pads for buffers unless they are barred.

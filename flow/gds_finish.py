@@ -144,7 +144,10 @@ for name, layers in density_layers:
         shapes += region_of(layer)
     print(f"density {name:8s} {100.0 * shapes.merged().area() / die_area:6.2f} %")
 
+# Without the write time in its library and cell headers, the GDS has the
+# same checksum each time the same layout is streamed.
 options = db.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(args.output, options)
 print(f"wrote {args.output}")
