@@ -165,17 +165,21 @@ foreach macro [$block getInsts] {
     incr bound_cells
   }
 
-  # The clock gate of these registers alone
-  set gates {}
+  # The clock gate of these registers alone. The gates are taken in the
+  # order of their names: sorted as database handles, whose text holds a
+  # memory address, their order, and so their places in the band row,
+  # changed from one run to the next (flow run 38).
+  set gate_names {}
   foreach inst $flops {
     set clock [[$inst findITerm CLK] getNet]
     foreach other [$clock getITerms] {
       if {[$other isOutputSignal] && [string match sg13g2_*lgcp* [[[$other getInst] getMaster] getName]]} {
-        lappend gates [$other getInst]
+        lappend gate_names [[$other getInst] getName]
       }
     }
   }
-  foreach gate [lsort -unique $gates] {
+  foreach gate_name [lsort -unique $gate_names] {
+    set gate [$block findInst $gate_name]
     set sinks 0
     set own 1
     set clock [[$gate findITerm GCLK] getNet]
