@@ -138,6 +138,39 @@ proc repair_antennas {args} {
 }
 
 set mode $::env(ECO_MODE)
+
+# Hold margins of each session's repair. The last functional round and the
+# last scan session repair to 0.10 ns, so that their routed and extracted
+# result keeps the closure target of 0.05 ns below (flow runs 36 and 37
+# repaired to 0.05 ns and ended at +0.053 ns in operation and +0.035 ns in
+# shift at the fast corner).
+array set hold_margin {shift 0.05 func 0.05 second 0.05 third 0.10 scan 0.10}
+
+# Closure targets, checked on each routed session's extracted result at the
+# end of this file; a session that misses one stops the stage with an error
+# after saving its database for inspection. The targets keep a margin to
+# sign-off's limits (setup and hold 0, core clock skew 0.6 ns), so that
+# sign-off does not hinge on a few picoseconds.
+set closure_misses {}
+array set closure_setup {third 0.03 scan 0.0}
+array set closure_hold  {third 0.05 scan 0.05}
+set closure_spread 0.50
+
+# The worst slack over all path groups and both loaded corners; no path
+# at all stops the stage.
+proc worst_slack_of {delay} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$slack != "" && ($worst == {} || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst == {}} {
+    error "closure: no $delay path to judge"
+  }
+  return $worst
+}
 array set eco_source {shift 5_route.odb func 5_2_eco_shift.odb second 5_2_eco_func.odb
                       third 5_2_eco_second.odb scan 5_2_eco_third.odb}
 array set eco_result {shift 5_2_eco_shift.odb func 5_2_eco_func.odb second 5_2_eco_second.odb
@@ -840,8 +873,19 @@ if {$mode in {shift scan}} {
       [llength $core_registers] $bound $crossing_bound $rx_delay $tester_delay [dict size $scan_heads]]
     report_worst_slack -max
   }
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+  repair_timing -hold -hold_margin $hold_margin($mode) -max_buffer_percent 5
   settle
+  # The last session must meet its hold margin by the repair alone: an
+  # endpoint that the repair leaves short (RSZ-0064) is a closure miss,
+  # which the delay cells below may still mend but do not excuse.
+  if {$mode == "scan"} {
+    set hold_after_repair [worst_slack_of min]
+    puts [format "shift: worst hold after the repair %.3f ns (margin %.3f ns)" $hold_after_repair $hold_margin($mode)]
+    if {$hold_after_repair < $hold_margin($mode) - 0.005} {
+      lappend closure_misses [format "the hold repair left %.3f ns against its margin of %.3f ns (RSZ-0064)" \
+        $hold_after_repair $hold_margin($mode)]
+    }
+  }
 
   # Scan data pins that the repair leaves short get delay cells of their
   # own, in front of the pin and beside its register, one at a time while
@@ -1302,7 +1346,11 @@ if {$repairs} {
   # hold repair below then reads the result.
   set levelled 0
   if {$mode == "third"} {
-    set level_spread 0.55
+    # The levelling aims below the closure target of this session (0.50 ns
+    # after routing, see the closure check at the end), since a changed
+    # pin reads early until it is routed.
+    set level_spread 0.45
+    set level_passes 4
     set level_master sg13g2_buf_8
 
     # Clock pins of the registers that only the core clock reaches, as the
@@ -1344,6 +1392,14 @@ if {$repairs} {
         if {$hi == {} || $arrival > $hi} { set hi $arrival }
       }
       return [list $lo $hi]
+    }
+    # The same, with the spare flops
+    proc spread_with_spares {sinks} {
+      set values {}
+      foreach pin $sinks {
+        lappend values [get_property $pin arrival_max_rise]
+      }
+      return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
     proc arrivals_of {pins} {
       set values {}
@@ -1399,384 +1455,402 @@ if {$repairs} {
     lassign [spread_of $sinks] lo hi
     puts [format "core clock before levelling: %.3f to %.3f ns at slow, %d sinks" $lo $hi [llength $sinks]]
 
-    # Late gates
+    # The steps repeat, each pass on the arrivals that the pass before left,
+    # until the spread with the spare flops lies within level_spread or a
+    # pass changes nothing, for at most level_passes passes. A single pass
+    # left a rebuild of release 1.5 on another machine at 2.657 to 3.427 ns
+    # (0.77 ns), its latest arrival unchanged from before the levelling,
+    # after 38 leaves had moved up one level and 120 early leaves and gates
+    # had taken one delay buffer each.
     set bypassed 0
-    foreach inst [$block getInsts] {
-      if {![string match *lgcp* [[$inst getMaster] getName]]} {
-        continue
+    set lifted 0
+    set spares_moved 0
+    set delayed 0
+    for {set pass 1} {$pass <= $level_passes} {incr pass} {
+      set changes_before [expr {$bypassed + $lifted + $delayed + $spares_moved}]
+      lassign [spread_of $sinks] lo hi
+      # Late gates
+      foreach inst [$block getInsts] {
+        if {![string match *lgcp* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set pins [core_only [clock_pins_below [[$inst findITerm GCLK] getNet]]]
+        if {[llength $pins] == 0} {
+          continue
+        }
+        while {1} {
+          set values [arrivals_of $pins]
+          set early [tcl::mathfunc::min {*}$values]
+          set late  [tcl::mathfunc::max {*}$values]
+          if {$late <= $lo + $level_spread} {
+            break
+          }
+          set chain [driver_of [[$inst findITerm CLK] getNet]]
+          if {$chain == "NULL" || ![string match *_delay_buffer_* [[$chain getInst] getName]]} {
+            break
+          }
+          set buffer [$chain getInst]
+          set name [$buffer getName]
+          set step [expr {[get_property [get_pins $name/X] arrival_max_rise] -
+                          [get_property [get_pins $name/A] arrival_max_rise]}]
+          set enable [get_property [get_pins "[$inst getName]/GATE"] slack_max]
+          if {$early - $step < $lo || $enable < $step + 0.1} {
+            puts [format "gate %s: late to %.3f ns, but a bypass of %.3f ns leaves %.3f ns at its enable, kept" \
+              [$inst getName] $late $step [expr {$enable - $step}]]
+            break
+          }
+          set upstream [[$buffer findITerm A] getNet]
+          set output [[$buffer findITerm X] getNet]
+          [$inst findITerm CLK] disconnect
+          [$inst findITerm CLK] connect $upstream
+          if {[llength [$output getITerms]] <= 1} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm X] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+          }
+          puts [format "gate %s: registers %.3f to %.3f ns, delay buffer %s (%.3f ns) bypassed" \
+            [$inst getName] $early $late $name $step]
+          incr bypassed
+        }
       }
-      set pins [core_only [clock_pins_below [[$inst findITerm GCLK] getNet]]]
-      if {[llength $pins] == 0} {
-        continue
+      lassign [spread_of $sinks] lo hi
+      puts [format "core clock after the late gates: %.3f to %.3f ns, %d delay buffers bypassed" $lo $hi $bypassed]
+
+      # Leaf buffers below a net, through buffers
+      proc leaf_buffers_below {net} {
+        set leaves {}
+        set frontier {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            lappend frontier [$iterm getInst]
+          }
+        }
+        while {[llength $frontier] > 0} {
+          set next {}
+          foreach buffer $frontier {
+            set out [[$buffer findITerm X] getNet]
+            if {$out == "NULL"} {
+              continue
+            }
+            set below {}
+            foreach iterm [$out getITerms] {
+              if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+                lappend below [$iterm getInst]
+              }
+            }
+            if {[llength $below] == 0} {
+              lappend leaves $buffer
+            } else {
+              lappend next {*}$below
+            }
+          }
+          set frontier $next
+        }
+        return $leaves
       }
-      while {1} {
-        set values [arrivals_of $pins]
+      proc data_slack {pins} {
+        set worst {}
+        foreach pin $pins {
+          foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+            if {[get_full_name $input] == [get_full_name $pin]} {
+              continue
+            }
+            set slack [get_property $input slack_max]
+            if {$slack != "" && $slack < 1e20 && ($worst == {} || $slack < $worst)} {
+              set worst $slack
+            }
+          }
+        }
+        return [expr {$worst == {} ? 1e30 : $worst}]
+      }
+      proc input_loads {net} {
+        set count 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr count
+          }
+        }
+        return $count
+      }
+      set tap_leaves {}
+      foreach quadrant {0 1 2 3} {
+        set tap_net [$block findNet core_clock_tap_$quadrant]
+        if {$tap_net != "NULL"} {
+          lappend tap_leaves {*}[leaf_buffers_below $tap_net]
+        }
+      }
+      set gates {}
+      set gate_leaves {}
+      foreach inst [$block getInsts] {
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+          lappend gates $inst
+          set gated [[$inst findITerm GCLK] getNet]
+          if {$gated != "NULL"} {
+            lappend gate_leaves {*}[leaf_buffers_below $gated]
+          }
+        }
+      }
+
+      # Late leaves: a leaf whose registers come late and that has no delay
+      # buffer above it to lose moves up one level, onto the input net of
+      # the buffer that feeds it, where that net has room under the fanout
+      # limit and the registers' inputs keep a setup margin of the level's
+      # delay and 0.1 ns more.
+      foreach leaf [concat $tap_leaves $gate_leaves] {
+        set out [[$leaf findITerm X] getNet]
+        if {$out == "NULL"} {
+          continue
+        }
+        set below [clock_pins_below $out]
+        set pins [core_only $below]
+        set all_pins [core_all $below]
+        if {[llength $all_pins] == 0} {
+          continue
+        }
+        set values [arrivals_of $all_pins]
         set early [tcl::mathfunc::min {*}$values]
         set late  [tcl::mathfunc::max {*}$values]
         if {$late <= $lo + $level_spread} {
-          break
-        }
-        set chain [driver_of [[$inst findITerm CLK] getNet]]
-        if {$chain == "NULL" || ![string match *_delay_buffer_* [[$chain getInst] getName]]} {
-          break
-        }
-        set buffer [$chain getInst]
-        set name [$buffer getName]
-        set step [expr {[get_property [get_pins $name/X] arrival_max_rise] -
-                        [get_property [get_pins $name/A] arrival_max_rise]}]
-        set enable [get_property [get_pins "[$inst getName]/GATE"] slack_max]
-        if {$early - $step < $lo || $enable < $step + 0.1} {
-          puts [format "gate %s: late to %.3f ns, but a bypass of %.3f ns leaves %.3f ns at its enable, kept" \
-            [$inst getName] $late $step [expr {$enable - $step}]]
-          break
-        }
-        set upstream [[$buffer findITerm A] getNet]
-        set output [[$buffer findITerm X] getNet]
-        [$inst findITerm CLK] disconnect
-        [$inst findITerm CLK] connect $upstream
-        if {[llength [$output getITerms]] <= 1} {
-          [$buffer findITerm A] disconnect
-          [$buffer findITerm X] disconnect
-          odb::dbInst_destroy $buffer
-          odb::dbNet_destroy $output
-        }
-        puts [format "gate %s: registers %.3f to %.3f ns, delay buffer %s (%.3f ns) bypassed" \
-          [$inst getName] $early $late $name $step]
-        incr bypassed
-      }
-    }
-    lassign [spread_of $sinks] lo hi
-    puts [format "core clock after the late gates: %.3f to %.3f ns, %d delay buffers bypassed" $lo $hi $bypassed]
-
-    # Leaf buffers below a net, through buffers
-    proc leaf_buffers_below {net} {
-      set leaves {}
-      set frontier {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-          lappend frontier [$iterm getInst]
-        }
-      }
-      while {[llength $frontier] > 0} {
-        set next {}
-        foreach buffer $frontier {
-          set out [[$buffer findITerm X] getNet]
-          if {$out == "NULL"} {
-            continue
-          }
-          set below {}
-          foreach iterm [$out getITerms] {
-            if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-              lappend below [$iterm getInst]
-            }
-          }
-          if {[llength $below] == 0} {
-            lappend leaves $buffer
-          } else {
-            lappend next {*}$below
-          }
-        }
-        set frontier $next
-      }
-      return $leaves
-    }
-    proc data_slack {pins} {
-      set worst {}
-      foreach pin $pins {
-        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
-          if {[get_full_name $input] == [get_full_name $pin]} {
-            continue
-          }
-          set slack [get_property $input slack_max]
-          if {$slack != "" && $slack < 1e20 && ($worst == {} || $slack < $worst)} {
-            set worst $slack
-          }
-        }
-      }
-      return [expr {$worst == {} ? 1e30 : $worst}]
-    }
-    proc input_loads {net} {
-      set count 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr count
-        }
-      }
-      return $count
-    }
-    set tap_leaves {}
-    foreach quadrant {0 1 2 3} {
-      set tap_net [$block findNet core_clock_tap_$quadrant]
-      if {$tap_net != "NULL"} {
-        lappend tap_leaves {*}[leaf_buffers_below $tap_net]
-      }
-    }
-    set gates {}
-    set gate_leaves {}
-    foreach inst [$block getInsts] {
-      if {[string match *lgcp* [[$inst getMaster] getName]]} {
-        lappend gates $inst
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated != "NULL"} {
-          lappend gate_leaves {*}[leaf_buffers_below $gated]
-        }
-      }
-    }
-
-    # Late leaves: a leaf whose registers come late and that has no delay
-    # buffer above it to lose moves up one level, onto the input net of
-    # the buffer that feeds it, where that net has room under the fanout
-    # limit and the registers' inputs keep a setup margin of the level's
-    # delay and 0.1 ns more.
-    set lifted 0
-    foreach leaf [concat $tap_leaves $gate_leaves] {
-      set out [[$leaf findITerm X] getNet]
-      if {$out == "NULL"} {
-        continue
-      }
-      set below [clock_pins_below $out]
-      set pins [core_only $below]
-      set all_pins [core_all $below]
-      if {[llength $all_pins] == 0} {
-        continue
-      }
-      set values [arrivals_of $all_pins]
-      set early [tcl::mathfunc::min {*}$values]
-      set late  [tcl::mathfunc::max {*}$values]
-      if {$late <= $lo + $level_spread} {
-        continue
-      }
-      set input [$leaf findITerm A]
-      set feed [$input getNet]
-      if {$feed == "NULL"} {
-        continue
-      }
-      set parent [driver_of $feed]
-      if {$parent == "NULL" || ![string match sg13g2_buf* [[[$parent getInst] getMaster] getName]]} {
-        continue
-      }
-      set parent [$parent getInst]
-      set above [[$parent findITerm A] getNet]
-      if {$above == "NULL"} {
-        continue
-      }
-      set name [$parent getName]
-      set step [expr {[get_property [get_pins $name/X] arrival_max_rise] -
-                      [get_property [get_pins $name/A] arrival_max_rise]}]
-      set margin [data_slack $pins]
-      if {[input_loads $above] >= $max_fanout || $early - $step < $lo || $margin < $step + 0.1} {
-        puts [format "%s: registers late at %.3f ns, but a lift of %.3f ns does not fit (%d loads above, %.3f ns of setup), left" \
-          [$leaf getName] $late $step [input_loads $above] $margin]
-        continue
-      }
-      $input disconnect
-      $input connect $above
-      if {[input_loads $feed] == 0} {
-        [$parent findITerm A] disconnect
-        [$parent findITerm X] disconnect
-        odb::dbInst_destroy $parent
-        odb::dbNet_destroy $feed
-      }
-      puts [format "%s: registers %.3f to %.3f ns, lifted above %s (%.3f ns)" [$leaf getName] $early $late $name $step]
-      incr lifted
-    }
-    lassign [spread_of $sinks] lo hi
-    puts [format "core clock after the late leaves: %.3f to %.3f ns, %d leaves lifted" $lo $hi $lifted]
-
-    # Spare flops
-    set spare_lo [expr {$hi - $level_spread}]
-    set spare_hi [expr {$lo + $level_spread}]
-    set middle_lo [expr {$spare_lo + 0.03}]
-    set middle_hi [expr {$spare_hi - 0.08}]
-    set spare_clusters [dict create]
-    foreach inst [$block getInsts] {
-      if {[regexp {^spare_(\d+)_sdfrbpq} [$inst getName]]} {
-        dict lappend spare_clusters [lindex [regexp -inline {^spare_(\d+)_} [$inst getName]] 1] $inst
-      }
-    }
-    set candidates {}
-    foreach unit $tap_leaves {
-      set out [[$unit findITerm X] getNet]
-      if {$out == "NULL"} {
-        continue
-      }
-      set count 0
-      set clock_only 1
-      foreach iterm [$out getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr count
-          if {[[$iterm getMTerm] getName] != "CLK"} {
-            set clock_only 0
-          }
-        }
-      }
-      set pins [clock_pins_below $out]
-      if {!$clock_only || [llength $pins] == 0} {
-        continue
-      }
-      set values [arrivals_of $pins]
-      lappend candidates [list $out $count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-                            {*}[centre_of [$unit getBBox]]]
-    }
-    set spares_moved 0
-    set emptied {}
-    dict for {cluster flops} $spare_clusters {
-      set pins {}
-      foreach flop $flops {
-        lappend pins [get_pins "[$flop getName]/CLK"]
-      }
-      set values [arrivals_of $pins]
-      if {[tcl::mathfunc::min {*}$values] >= $spare_lo && [tcl::mathfunc::max {*}$values] <= $spare_hi} {
-        continue
-      }
-      lassign [centre_of [[lindex $flops 0] getBBox]] fx fy
-      set best {}
-      foreach candidate $candidates {
-        lassign $candidate net count early late x y
-        if {$count + [llength $flops] > $max_fanout || $early < $middle_lo || $late > $middle_hi} {
           continue
         }
-        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-        if {$distance <= 300 * $dbu && ($best == {} || $distance < $best_distance)} {
-          set best $candidate
-          set best_distance $distance
+        set input [$leaf findITerm A]
+        set feed [$input getNet]
+        if {$feed == "NULL"} {
+          continue
+        }
+        set parent [driver_of $feed]
+        if {$parent == "NULL" || ![string match sg13g2_buf* [[[$parent getInst] getMaster] getName]]} {
+          continue
+        }
+        set parent [$parent getInst]
+        set above [[$parent findITerm A] getNet]
+        if {$above == "NULL"} {
+          continue
+        }
+        set name [$parent getName]
+        set step [expr {[get_property [get_pins $name/X] arrival_max_rise] -
+                        [get_property [get_pins $name/A] arrival_max_rise]}]
+        set margin [data_slack $pins]
+        if {[input_loads $above] >= $max_fanout || $early - $step < $lo || $margin < $step + 0.1} {
+          puts [format "%s: registers late at %.3f ns, but a lift of %.3f ns does not fit (%d loads above, %.3f ns of setup), left" \
+            [$leaf getName] $late $step [input_loads $above] $margin]
+          continue
+        }
+        $input disconnect
+        $input connect $above
+        if {[input_loads $feed] == 0} {
+          [$parent findITerm A] disconnect
+          [$parent findITerm X] disconnect
+          odb::dbInst_destroy $parent
+          odb::dbNet_destroy $feed
+        }
+        puts [format "%s: registers %.3f to %.3f ns, lifted above %s (%.3f ns)" [$leaf getName] $early $late $name $step]
+        incr lifted
+      }
+      lassign [spread_of $sinks] lo hi
+      puts [format "core clock after the late leaves: %.3f to %.3f ns, %d leaves lifted" $lo $hi $lifted]
+
+      # Spare flops
+      set spare_lo [expr {$hi - $level_spread}]
+      set spare_hi [expr {$lo + $level_spread}]
+      set middle_lo [expr {$spare_lo + 0.03}]
+      set middle_hi [expr {$spare_hi - 0.08}]
+      set spare_clusters [dict create]
+      foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_sdfrbpq} [$inst getName]]} {
+          dict lappend spare_clusters [lindex [regexp -inline {^spare_(\d+)_} [$inst getName]] 1] $inst
         }
       }
-      set old_net [[[lindex $flops 0] findITerm CLK] getNet]
-      if {$best == {}} {
-        # No leaf has room: late flops move up the tree from their own leaf
-        # to the first net that has room and whose arrival lies inside the
-        # spread.
-        set target NULL
-        set net $old_net
-        while {[tcl::mathfunc::max {*}$values] > $spare_hi && $net != "NULL"} {
+      set candidates {}
+      foreach unit $tap_leaves {
+        set out [[$unit findITerm X] getNet]
+        if {$out == "NULL"} {
+          continue
+        }
+        set count 0
+        set clock_only 1
+        foreach iterm [$out getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr count
+            if {[[$iterm getMTerm] getName] != "CLK"} {
+              set clock_only 0
+            }
+          }
+        }
+        set pins [clock_pins_below $out]
+        if {!$clock_only || [llength $pins] == 0} {
+          continue
+        }
+        set values [arrivals_of $pins]
+        lappend candidates [list $out $count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                              {*}[centre_of [$unit getBBox]]]
+      }
+      set emptied {}
+      dict for {cluster flops} $spare_clusters {
+        set pins {}
+        foreach flop $flops {
+          lappend pins [get_pins "[$flop getName]/CLK"]
+        }
+        set values [arrivals_of $pins]
+        if {[tcl::mathfunc::min {*}$values] >= $spare_lo && [tcl::mathfunc::max {*}$values] <= $spare_hi} {
+          continue
+        }
+        lassign [centre_of [[lindex $flops 0] getBBox]] fx fy
+        set best {}
+        foreach candidate $candidates {
+          lassign $candidate net count early late x y
+          if {$count + [llength $flops] > $max_fanout || $early < $middle_lo || $late > $middle_hi} {
+            continue
+          }
+          set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+          if {$distance <= 300 * $dbu && ($best == {} || $distance < $best_distance)} {
+            set best $candidate
+            set best_distance $distance
+          }
+        }
+        set old_net [[[lindex $flops 0] findITerm CLK] getNet]
+        if {$best == {}} {
+          # No leaf has room: late flops move up the tree from their own leaf
+          # to the first net that has room and whose arrival lies inside the
+          # spread.
+          set target NULL
+          set net $old_net
+          while {[tcl::mathfunc::max {*}$values] > $spare_hi && $net != "NULL"} {
+            set driver [driver_of $net]
+            if {$driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+              break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {$net == "NULL"} {
+              break
+            }
+            # A new pin on a net takes no part in its extracted parasitics
+            # and reads the driver's own arrival, which therefore bounds the
+            # flops' arrival there from below.
+            set up_driver [driver_of $net]
+            if {$up_driver == "NULL"} {
+              break
+            }
+            set up_name "[[$up_driver getInst] getName]/[[$up_driver getMTerm] getName]"
+            set up_arrival [get_property [get_pins $up_name] arrival_max_rise]
+            if {$up_arrival < $lo + 0.02} {
+              break
+            }
+            if {$up_arrival <= $spare_hi && [input_loads $net] + [llength $flops] <= $max_fanout} {
+              set target $net
+              break
+            }
+          }
+          if {$target != "NULL"} {
+            foreach flop $flops {
+              set clk [$flop findITerm CLK]
+              $clk disconnect
+              $clk connect $target
+            }
+            lappend emptied [$old_net getName]
+            puts [format "spare cluster %s: from %.3f ns up to %s, to %.3f ns" $cluster \
+              [tcl::mathfunc::max {*}$values] [$target getName] \
+              [tcl::mathfunc::max {*}[arrivals_of $pins]]]
+            incr spares_moved
+            continue
+          }
+          puts [format "spare cluster %s at %.3f to %.3f ns: no leaf in the middle within 300 um, left" \
+            $cluster [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+          continue
+        }
+        lappend emptied [$old_net getName]
+        set net [lindex $best 0]
+        foreach flop $flops {
+          set clk [$flop findITerm CLK]
+          $clk disconnect
+          $clk connect $net
+        }
+        set index [lsearch -exact $candidates $best]
+        lset candidates $index 1 [expr {[lindex $best 1] + [llength $flops]}]
+        puts [format "spare cluster %s: from %.3f ns to leaf %s (%.3f to %.3f ns), %.0f um away" $cluster \
+          [tcl::mathfunc::max {*}$values] [$net getName] [lindex $best 2] [lindex $best 3] \
+          [expr {$best_distance / double($dbu)}]]
+        incr spares_moved
+      }
+      # A leaf left with no load goes, and so does a buffer above it that is
+      # left with none: the detailed router stops on a driver pin with no
+      # guide (DRT-0222), which the global router gives no net of one pin.
+      foreach name [lsort -unique $emptied] {
+        set net [$block findNet $name]
+        while {$net != "NULL" && [input_loads $net] == 0} {
           set driver [driver_of $net]
           if {$driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
             break
           }
-          set net [[[$driver getInst] findITerm A] getNet]
-          if {$net == "NULL"} {
-            break
-          }
-          # A new pin on a net takes no part in its extracted parasitics
-          # and reads the driver's own arrival, which therefore bounds the
-          # flops' arrival there from below.
-          set up_driver [driver_of $net]
-          if {$up_driver == "NULL"} {
-            break
-          }
-          set up_name "[[$up_driver getInst] getName]/[[$up_driver getMTerm] getName]"
-          set up_arrival [get_property [get_pins $up_name] arrival_max_rise]
-          if {$up_arrival < $lo + 0.02} {
-            break
-          }
-          if {$up_arrival <= $spare_hi && [input_loads $net] + [llength $flops] <= $max_fanout} {
-            set target $net
-            break
-          }
+          set buffer [$driver getInst]
+          set parent [[$buffer findITerm A] getNet]
+          puts "clock buffer [$buffer getName] left with no load, removed"
+          [$buffer findITerm A] disconnect
+          [$buffer findITerm X] disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+          set net $parent
         }
-        if {$target != "NULL"} {
-          foreach flop $flops {
-            set clk [$flop findITerm CLK]
-            $clk disconnect
-            $clk connect $target
-          }
-          lappend emptied [$old_net getName]
-          puts [format "spare cluster %s: from %.3f ns up to %s, to %.3f ns" $cluster \
-            [tcl::mathfunc::max {*}$values] [$target getName] \
-            [tcl::mathfunc::max {*}[arrivals_of $pins]]]
-          incr spares_moved
+      }
+      # Early leaves and gates, against the spread with the spare flops
+      set spare_arrivals {}
+      foreach pin $sinks {
+        if {[string match spare_* [get_full_name $pin]]} {
+          lappend spare_arrivals [get_property $pin arrival_max_rise]
+        }
+      }
+      set hi [tcl::mathfunc::max $hi {*}$spare_arrivals]
+      set leaves [concat $tap_leaves $gates]
+      foreach unit $leaves {
+        set is_gate [string match *lgcp* [[$unit getMaster] getName]]
+        set out [[$unit findITerm [expr {$is_gate ? "GCLK" : "X"}]] getNet]
+        if {$out == "NULL"} {
           continue
         }
-        puts [format "spare cluster %s at %.3f to %.3f ns: no leaf in the middle within 300 um, left" \
-          $cluster [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-        continue
-      }
-      lappend emptied [$old_net getName]
-      set net [lindex $best 0]
-      foreach flop $flops {
-        set clk [$flop findITerm CLK]
-        $clk disconnect
-        $clk connect $net
-      }
-      set index [lsearch -exact $candidates $best]
-      lset candidates $index 1 [expr {[lindex $best 1] + [llength $flops]}]
-      puts [format "spare cluster %s: from %.3f ns to leaf %s (%.3f to %.3f ns), %.0f um away" $cluster \
-        [tcl::mathfunc::max {*}$values] [$net getName] [lindex $best 2] [lindex $best 3] \
-        [expr {$best_distance / double($dbu)}]]
-      incr spares_moved
-    }
-    # A leaf left with no load goes, and so does a buffer above it that is
-    # left with none: the detailed router stops on a driver pin with no
-    # guide (DRT-0222), which the global router gives no net of one pin.
-    foreach name [lsort -unique $emptied] {
-      set net [$block findNet $name]
-      while {$net != "NULL" && [input_loads $net] == 0} {
-        set driver [driver_of $net]
-        if {$driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
-          break
+        set pins [core_all [clock_pins_below $out]]
+        if {[llength $pins] == 0} {
+          continue
         }
-        set buffer [$driver getInst]
-        set parent [[$buffer findITerm A] getNet]
-        puts "clock buffer [$buffer getName] left with no load, removed"
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm X] disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        set net $parent
+        set late [tcl::mathfunc::max {*}[arrivals_of $pins]]
+        if {$late >= $hi - $level_spread} {
+          continue
+        }
+        set margin [launch_slack $pins]
+        if {$margin < 0.3} {
+          puts [format "%s: registers early at %.3f ns, but their paths keep only %.3f ns, left" \
+            [$unit getName] $late $margin]
+          continue
+        }
+        set input [$unit findITerm [expr {$is_gate ? "CLK" : "A"}]]
+        set upstream [$input getNet]
+        if {$upstream == "NULL"} {
+          continue
+        }
+        set name eco_${mode}_level_$delayed
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $level_master] ${name}_buffer]
+        $buffer setLocation {*}[$unit getLocation]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        set after [tcl::mathfunc::max {*}[arrivals_of $pins]]
+        puts [format "%s: registers early at %.3f ns, delayed to %.3f ns" [$unit getName] $late $after]
+        incr delayed
+      }
+      lassign [spread_of $sinks] lo hi
+      puts [format "core clock after the early leaves: %.3f to %.3f ns without spares, %d delay buffers added" $lo $hi $delayed]
+      lassign [spread_with_spares $sinks] all_lo all_hi
+      set changes [expr {$bypassed + $lifted + $delayed + $spares_moved - $changes_before}]
+      puts [format "levelling pass %d: %d changes, core clock %.3f to %.3f ns with the spare flops (%.3f ns)" \
+        $pass $changes $all_lo $all_hi [expr {$all_hi - $all_lo}]]
+      if {$all_hi - $all_lo <= $level_spread || $changes == 0} {
+        break
       }
     }
-    # Early leaves and gates, against the spread with the spare flops
-    set spare_arrivals {}
-    foreach pin $sinks {
-      if {[string match spare_* [get_full_name $pin]]} {
-        lappend spare_arrivals [get_property $pin arrival_max_rise]
-      }
-    }
-    set hi [tcl::mathfunc::max $hi {*}$spare_arrivals]
-    set delayed 0
-    set leaves [concat $tap_leaves $gates]
-    foreach unit $leaves {
-      set is_gate [string match *lgcp* [[$unit getMaster] getName]]
-      set out [[$unit findITerm [expr {$is_gate ? "GCLK" : "X"}]] getNet]
-      if {$out == "NULL"} {
-        continue
-      }
-      set pins [core_all [clock_pins_below $out]]
-      if {[llength $pins] == 0} {
-        continue
-      }
-      set late [tcl::mathfunc::max {*}[arrivals_of $pins]]
-      if {$late >= $hi - $level_spread} {
-        continue
-      }
-      set margin [launch_slack $pins]
-      if {$margin < 0.3} {
-        puts [format "%s: registers early at %.3f ns, but their paths keep only %.3f ns, left" \
-          [$unit getName] $late $margin]
-        continue
-      }
-      set input [$unit findITerm [expr {$is_gate ? "CLK" : "A"}]]
-      set upstream [$input getNet]
-      if {$upstream == "NULL"} {
-        continue
-      }
-      set name eco_${mode}_level_$delayed
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $level_master] ${name}_buffer]
-      $buffer setLocation {*}[$unit getLocation]
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $upstream
-      [$buffer findITerm X] connect $net
-      $input disconnect
-      $input connect $net
-      set after [tcl::mathfunc::max {*}[arrivals_of $pins]]
-      puts [format "%s: registers early at %.3f ns, delayed to %.3f ns" [$unit getName] $late $after]
-      incr delayed
-    }
-    lassign [spread_of $sinks] lo hi
-    puts [format "core clock after the early leaves: %.3f to %.3f ns without spares, %d delay buffers added" $lo $hi $delayed]
 
     lassign [spread_of $sinks] lo hi
     set spare_arrivals {}
@@ -1841,7 +1915,7 @@ if {$repairs} {
   array set setup_margin {func 0.02 second 0.15 third 0.10}
   repair_timing -setup -setup_margin $setup_margin($mode) -repair_tns 100
   settle
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+  repair_timing -hold -hold_margin $hold_margin($mode) -max_buffer_percent 5
   settle
 }
 
@@ -1942,8 +2016,14 @@ if {$routes} {
   # One pass left a frame-store read register's net over the ratio in flow
   # run 30 (326 at Metal2, 200 allowed), so a net left over gets a second
   # pass.
-  if {[repair_antennas_locally $prefix] > 0} {
-    repair_antennas_locally ${prefix}_second
+  # The last detailed route's violation report is the one that the
+  # closure check reads: the antenna pass routes again when it places
+  # diodes, the second pass into a report of its own.
+  set drc_report $reports_dir/${prefix}_drc.rpt
+  set antenna_left [repair_antennas_locally $prefix]
+  if {$antenna_left > 0} {
+    set antenna_left [repair_antennas_locally ${prefix}_second]
+    set drc_report $reports_dir/${prefix}_second_drc.rpt
   }
 } else {
   global_connect
@@ -1952,7 +2032,8 @@ if {$routes} {
 report_design_area
 save_design $eco_result($mode)
 
-# The extracted figures are a report only; sign-off extracts on its own.
+# Sign-off extracts on its own; the extracted figures here are the
+# session's closure check.
 if {$routes} {
   extract $eco_result($mode)
   puts "after the ECO, extracted:"
@@ -1961,3 +2042,68 @@ if {$routes} {
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# ------------------------------------------------------------------------------
+# Closure check
+# ------------------------------------------------------------------------------
+
+# The last functional round and the last scan session end with no router
+# violation and no antenna net left (an earlier round's leftovers go to the
+# next round's route and diode passes: flow run 34's second round left 3
+# antenna nets), and meet the setup and hold targets above at both corners
+# on their extracted result; the third round also brings the core clock's
+# sinks, spare flops included, within closure_spread at the slow corner, as
+# the clock-tree check counts them. A miss stops the stage with an error, after a copy of the session's
+# database is saved as *_missed.odb for inspection; make then removes the
+# stage's own result (.DELETE_ON_ERROR), so that no later step reads it.
+proc router_violations {report} {
+  if {![file exists $report]} {
+    error "closure: no router report $report"
+  }
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+if {$routes && [info exists closure_setup($mode)]} {
+  set violations [router_violations $drc_report]
+  puts "closure: router violations $violations, antenna nets left $antenna_left"
+  if {$violations > 0} {
+    lappend closure_misses "$violations router violations"
+  }
+  if {$antenna_left > 0} {
+    lappend closure_misses "$antenna_left antenna nets"
+  }
+  set setup [worst_slack_of max]
+  set hold  [worst_slack_of min]
+  puts [format "closure: setup %.3f ns (target %.3f), hold %.3f ns (target %.3f)" \
+    $setup $closure_setup($mode) $hold $closure_hold($mode)]
+  if {$setup < $closure_setup($mode)} {
+    lappend closure_misses [format "setup %.3f ns, target %.3f ns" $setup $closure_setup($mode)]
+  }
+  if {$hold < $closure_hold($mode)} {
+    lappend closure_misses [format "hold %.3f ns, target %.3f ns" $hold $closure_hold($mode)]
+  }
+  if {$mode == "third"} {
+    lassign [spread_with_spares [core_sinks]] lo hi
+    puts [format "closure: core clock %.3f to %.3f ns at slow, spread %.3f ns (target %.3f)" \
+      $lo $hi [expr {$hi - $lo}] $closure_spread]
+    if {$hi - $lo > $closure_spread} {
+      lappend closure_misses [format "core clock spread %.3f ns, target %.3f ns" [expr {$hi - $lo}] $closure_spread]
+    }
+  }
+}
+if {[llength $closure_misses] > 0} {
+  save_design [file rootname $eco_result($mode)]_missed.odb
+  error "closure: the $mode session missed [join $closure_misses {; }]"
+}
+if {[info exists closure_setup($mode)]} {
+  puts "closure: the $mode session met its targets"
+}
+

@@ -162,5 +162,5 @@ if args.compare:
             print(f"same: {stage} {name}")
     if failures:
         first = next(name for digest, _, name in reference if ours.get(name) != digest)
-        sys.exit(f"FAIL: {failures} of {len(reference)} results differ; the first is {first}")
+        sys.exit(f"FAIL: {failures} of {len(reference)} results differ or are missing; the first is {first}")
     print(f"PASS: {len(reference)} results equal those of {args.compare}")
