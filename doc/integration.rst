@@ -76,6 +76,28 @@ warns (STA-1212) on two timing groups of ``tx_clk`` when it reads the
 models, because the forwarded clock is modelled as an arc from the
 generated clock on its own output pin.
 
+1.3 Rebuilding a release
+------------------------
+
+A receiving team rebuilds a release with ``make signoff`` in a clean
+checkout, ``build/`` empty or a link to an empty folder, and compares its
+stage results with the release's run record by ``make stage_hashes
+REFERENCE=runs/<run>_stage_hashes.txt``, which names the first stage whose
+result differs. The record's file also names the host (processor, cores)
+and the tool versions of the run that wrote it.
+
+Release 1.5 cannot be rebuilt so. Its global placement ran on eight threads
+and sorted some clock gates by their database handles, and both made the
+placement differ from run to run on one machine and between machines (runs
+38 and 39, ``runs/38_rebuild.rst``); every later stage differs with it, and
+a rebuild on another machine ended with a core clock spread of 0.77 ns and
+hold misses in shift. From commit 1c63474 the global placement runs on one
+thread and sorts by name, and the stages through the clock tree give the
+same checksums in checkouts at different paths, on seven and eight cores
+and under load (runs 38 and 39, and CI through scan stitching). A metal
+revision must start from a release whose run record lists stage checksums
+that a rebuild reproduces; release 1.5 is not such a release.
+
 2 Package and board
 ===================
 
