@@ -1637,8 +1637,23 @@ if {$repairs} {
             [$leaf getName] $late $step [input_loads $above] $margin]
           continue
         }
+        # The lift loads the net above with one more pin, which slows every
+        # branch on it. It stands only where the latest register below that
+        # net comes no later than before; otherwise it is undone. In
+        # trial s1 of flow run 39 (four passes without this test, on the
+        # first ECO session's database) the lifts took the latest register
+        # from 3.282 to 3.742 ns.
+        set before_lift [tcl::mathfunc::max {*}[arrivals_of [core_all [clock_pins_below $above]]]]
         $input disconnect
         $input connect $above
+        set after_lift [tcl::mathfunc::max {*}[arrivals_of [core_all [clock_pins_below $above]]]]
+        if {$after_lift > $before_lift + 0.002} {
+          $input disconnect
+          $input connect $feed
+          puts [format "%s: registers late at %.3f ns, but a lift above %s takes the latest below it from %.3f to %.3f ns, undone" \
+            [$leaf getName] $late $name $before_lift $after_lift]
+          continue
+        }
         if {[input_loads $feed] == 0} {
           [$parent findITerm A] disconnect
           [$parent findITerm X] disconnect
@@ -1843,6 +1858,17 @@ if {$repairs} {
       }
       lassign [spread_of $sinks] lo hi
       puts [format "core clock after the early leaves: %.3f to %.3f ns without spares, %d delay buffers added" $lo $hi $delayed]
+      # Each pass is judged, and the next one starts, on parasitics read
+      # again: the changed nets lose their wires and take placement
+      # parasitics, and the rest are extracted. Until then a pin that a
+      # step connects reads its driver's own arrival, and a lift that is
+      # undone leaves its nets' figures off: in trial s2 of flow run 39 a
+      # second pass on the first pass's figures took the latest register
+      # from 3.226 to 3.492 ns.
+      puts "nets without wires after levelling pass $pass: [drop_changed_wires]"
+      save_design 5_2_eco_${mode}_level_$pass.odb
+      estimate_parasitics -placement
+      extract 5_2_eco_${mode}_level_$pass.odb
       lassign [spread_with_spares $sinks] all_lo all_hi
       set changes [expr {$bypassed + $lifted + $delayed + $spares_moved - $changes_before}]
       puts [format "levelling pass %d: %d changes, core clock %.3f to %.3f ns with the spare flops (%.3f ns)" \
@@ -1850,6 +1876,13 @@ if {$repairs} {
       if {$all_hi - $all_lo <= $level_spread || $changes == 0} {
         break
       }
+      # A pass that does not narrow the spread ends the levelling.
+      if {$pass > 1 && $all_hi - $all_lo > $last_spread - 0.005} {
+        puts [format "levelling: pass %d left the spread at %.3f ns against %.3f ns before it, stopped" \
+          $pass [expr {$all_hi - $all_lo}] $last_spread]
+        break
+      }
+      set last_spread [expr {$all_hi - $all_lo}]
     }
 
     lassign [spread_of $sinks] lo hi
