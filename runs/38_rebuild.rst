@@ -137,5 +137,52 @@ overflow of 496 and -0.276 ns, and runs 26 to 30 an overflow of 368. The
 routing stage leaves its router violations to the ECO's routes, as in the
 runs before.
 
-The ECO stage of both runs was still running when this section was
-written; section 5 follows it.
+5 The ECO stage
+===============
+
+The ECO stage of runs 38 and 39 ran at 0fc4a3f, with the closure checks
+and levelling passes of 1c30a67. Its first session (hold in scan shift)
+wrote the same ``5_2_eco_shift.odb`` in both (``deaefd93e1bf6dda``), in
+two minutes (run 38: 04:43 to 04:45). Its second session (the first
+functional round) read in run 38:
+
+.. code-block:: text
+
+   clock nets split: 16; clock gates given an output buffer: 14
+   before the repair, extracted parasitics:  setup -1.04, hold +0.01
+   after the repair, on unchanged nets:      setup +0.12, hold +0.05
+   nets shorted inside a macro, routed again: 41
+   [INFO DRT-0199]   Number of violations = 0.
+   antenna nets after the detailed route: 29, then a diode pass and its route
+
+Run 39 was stopped at 06:05, during that session, so that its cores could
+run the trials below; run 38 went on (section 6).
+
+Trials of the third round
+-------------------------
+
+The third round (core clock levelling, repair, route, closure check) was
+run alone on run 39's ``5_2_eco_shift.odb`` in place of the second
+round's result, in a folder of its own. That database has had neither
+functional round, so its timing and its routed result are not the flow's;
+the trials judge the levelling steps, which read the clock tree alone.
+
+.. code-block:: text
+
+   trial  code                                  core clock at slow, with spare flops
+   s1     1c30a67, four passes                  2.412-3.286 before; after passes 1 to 4:
+                                                1.030, 0.946, 1.116, 1.170 ns (3.742 latest)
+   s2     a lift undone where it makes the      after pass 1: 0.737 ns; after pass 2:
+          net above later                       0.913 ns (3.492 latest), stopped
+   s3/s4  c97cda9: s2, and the parasitics read  after pass 1: 2.466-2.866 ns (0.399 ns),
+          again after each pass                 within the 0.45 ns aim, done
+
+In s1 the lifts made the latest register later pass after pass: a lift
+loads the net above with one more pin, and a pin that a step connects
+reads its driver's own arrival, so the figures that the next step and the
+next pass read were off. c97cda9 undoes a lift that makes the net above
+later, and judges each pass, and starts the next, after the changed nets
+have lost their wires and the database has been extracted again, the
+changed nets on placement parasitics. s3's 0.399 ns is such an estimate,
+before routing; trial s4, the same code on seven threads, went on to the
+round's repair, route and closure check (section 6).

@@ -47,6 +47,8 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 35    ``35_signoff.rst``           sign-off        +0.069 ns   0          +0.053 ns  n/a       0      2.62 mm2
 36    ``36_signoff.rst``           sign-off        +0.073 ns   0          +0.053 ns  n/a       0      2.62 mm2
 37    ``37_signoff.rst``           sign-off        +0.073 ns   0          +0.053 ns  n/a       0      2.62 mm2
+38    ``38_rebuild.rst``           ECO             -0.336 ns   n/a        -0.07 ns   507       472    2.61 mm2
+39    ``38_rebuild.rst``           ECO             -0.336 ns   n/a        -0.07 ns   507       472    2.61 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -97,3 +99,8 @@ are sign-off's, its TNS sign-off's too (no setup miss). Run 36, a
 ``make signoff`` from an empty build folder at the same commits, started
 before run 37 and ended after it, with the same figures;
 ``routed.png``, ``ir_vdd.png`` and ``ir_vss.png`` now show run 36.
+Runs 38 and 39 are rebuilds with the repeatable flow in two checkouts,
+stopped in the ECO stage; their WNS and hold are the routing stage's at
+global route after its repair (scan_en held low), their DRC count the
+routing stage's own after its diode pass, and their area the routing
+stage's design area. Both wrote the same results through routing.

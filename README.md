@@ -20,9 +20,31 @@ database) coloured by unit.
 
 ## Status
 
-The design is **not signed off**: one 'tool:' row stays open, and nothing
-else. Flow run 36 is `make signoff` from an empty build folder in a fresh
-clone (stages from commit 359285a, the sign-off command's pending list
+The design is **not signed off**, and release 1.5 **cannot be rebuilt**.
+A `make signoff` from a clean checkout on another machine gave a layout
+that was not release 1.5's, whose core clock spread (0.794 ns at slow)
+and hold in shift (-0.118 ns at fast) failed. Its first differing result
+is the global placement, and runs 38 and 39 (`runs/38_rebuild.rst`)
+found two causes: the global placement stage sorted some clock gates by
+their database handles, whose text holds a memory address, and the global
+placer's result depends on its thread count and, on several threads, on
+the run. From 1c63474 the stage sorts by name and runs on one thread;
+synthesis keeps no source paths and the GDS no time stamps. Runs 38 and
+39, `make signoff` in two checkouts at different paths on 8 and 7 cores,
+wrote the same checksum for every stage result through routing
+(`runs/38_stage_hashes.txt`, from `make stage_hashes`), and CI compares its
+own build through scan stitching with them. The ECO's last rounds now
+check their result against closure targets with margin and stop with an
+error on a miss; the core clock levelling now works in passes, each
+judged on parasitics read again (trials in `runs/38_rebuild.rst`,
+section 5). Runs 38 and 39 were stopped in the ECO stage, before those
+rounds, so no routed result has met or missed the new checks yet. No
+release has been built by the repeatable flow, so a receiving team cannot
+rebuild any release; that, and closure from the new start, are open.
+
+The figures below are release 1.5's, from run 36 at 359285a, as it was
+handed off; a rebuild today does not reproduce them. Flow run 36 is
+`make signoff` from an empty build folder in a fresh clone (stages from commit 359285a, the sign-off command's pending list
 from cd84ac4, which changes nothing that a stage reads; 8 threads). Every
 stage ran from its stamp, none brought forward by hand. Its verdict was
 **SIGNOFF OPEN** with 27 checks passed, none failed, and only routing
@@ -94,7 +116,10 @@ load or fanout pin over, no antenna net, no DRC marker, no short or open,
 is LVS clean, and its core clock meets the insertion and skew targets at
 every corner. In operation the setup and hold checks of the four chains'
 first scan data pins are disabled (`func_scan.sdc`, in the hand-off). Its
-only open item is the top_layer 'tool:' row.
+only open sign-off item is the top_layer 'tool:' row. It cannot be rebuilt
+by `make signoff` (its global placement is not repeatable, see Status), and
+its GDS checksum cannot be reproduced, since its GDS carries its write time;
+it is therefore no base for a metal revision.
 
 Release 1.4 was flow run 35's database and views (stages reused by hand;
 `runs/35_signoff.rst`), from `make handoff` in the same run (manifest
@@ -166,9 +191,20 @@ folder, stages at 359285a, sign-off at cd84ac4; run 37's are the same).
 | DRC, LVS | clean, no waiver | pass, pass | signoff `drc`, `lvs` |
 | Scan shift, BIST, four-state reset, final netlist | pass | pass | own scripts |
 | Scan enables held at 0 in operation (proof of `func_scan.sdc`) | every SCE pin | 4,673 of 4,673 | `flow/checks/scan_enable.py` |
+| Rebuild: stage results equal to the release's record | every stage | not met for release 1.5; the repeatable flow met it through routing (runs 38 and 39, not a release) | `make stage_hashes REFERENCE=...` |
 
 ## Open items and what limits them
 
+- **No rebuildable release.** Release 1.5's layout came from a global
+  placement that no run repeats; the repeatable flow (from 1c63474) has
+  not yet completed `make signoff` with its closure checks (runs 38 and
+  39 were stopped in the ECO stage). Until it does, the base of a metal
+  revision is missing.
+- **Closure from another start.** The ECO's core clock levelling reached
+  0.399 ns at slow on the new start's first ECO database, an estimate
+  before routing (trial s3); no routed result of the repeatable flow has
+  been judged against the 0.50 ns, 0.05 ns hold and 0.03 ns setup targets
+  of its closure check.
 - **Routing, top_layer ('tool:' row).** The routing check counts the 71
   bond-pad ports on TopMetal2 as signals above Metal5; the pad ring needs
   them there. `flow/checks/signal_layers.py` stands in and passes.
@@ -193,7 +229,11 @@ without and with supply pins), `pad_order.txt` (checked against the
 database and `flow/pad_order.txt`), `cfp_chip.lef`, `cfp_chip_<corner>.lib`
 and `cfp_chip_<corner>.spef` for slow, typical and fast, `func.sdc`, `func_scan.sdc` and
 `shift.sdc`, `scan_chains.txt`, `spare_cells.txt`, `port_timing_<corner>.txt`
-and `manifest.txt` with each file's size and sha256 and the commit. In runs
+and `manifest.txt` with each file's size and sha256 and the commit. From
+88ae740 the GDS is written without time stamps, so that the same layout
+streams to the same checksum; release 1.5's GDS carries its write time, and
+the parasitics files carry theirs on their `*DATE` line, which
+`make stage_hashes` leaves out of their checksum. In runs
 30 and 32 to 35 all 18 views were read back, and in runs 36 and 37 all
 19, with `func_scan.sdc`. Run 36's views are release 1.5 (manifest commit
 cd84ac4). Run 35's views are
@@ -210,8 +250,9 @@ does not measure: clock insertion, skew and clock-pin slew by corner
 signal layers, minimum metal area on the GDS, the scan shift flush, BIST on
 the final netlist, the four-state reset run (`tests/reset_four_state.py`),
 the floorplan, interface-band and scan targets (`flow/check_floorplan.py`)
-and the hand-off read-back (`flow/handoff_readback.py`). Each was seen to
-fail once on a bad input.
+the hand-off read-back (`flow/handoff_readback.py`) and the comparison of
+a rebuild's stage results with a run record (`flow/stage_hashes.py
+--compare`). Each was seen to fail once on a bad input.
 
 ## Layout of the repository
 
@@ -220,7 +261,7 @@ fail once on a bad input.
 | `rtl/` | SystemVerilog, one module a file; `cfp_chip` is the top |
 | `tb/` | top-level testbench, four-state reset bench, scan and BIST netlist benches, unit benches |
 | `model/` | bit-accurate reference model, case generator and its tests |
-| `tests/cases/` | generated stimulus and expected streams (generated by `model/gen_cases.py`), and the bad and good cases of the signal-layer and minimum-area checks and of the hand-off read-back |
+| `tests/cases/` | generated stimulus and expected streams (generated by `model/gen_cases.py`), and the bad and good cases of the signal-layer and minimum-area checks, of the hand-off read-back and of the stage comparison |
 | `constraints/` | SDC of the modes `func` and `shift`, and the flow's merged set |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages, own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
@@ -244,6 +285,8 @@ make signoff          # every stage to GDS (routing, ECO, finish), then the
 sign-off command and own checks
 make eco              # the ECO stage alone, on the routed database
 make handoff          # hand-off views from the final database into build/handoff, read back
+make stage_hashes     # each stage result's checksum, host and tools into build/stage_hashes.txt;
+                      # REFERENCE=runs/38_stage_hashes.txt compares with a run record
 make image            # placed layout picture (cell density)
 make image_units      # placed layout picture coloured by unit
 make image_routed     # routed layout picture
