@@ -154,6 +154,11 @@ functional round) read in run 38:
    nets shorted inside a macro, routed again: 41
    [INFO DRT-0199]   Number of violations = 0.
    antenna nets after the detailed route: 29, then a diode pass and its route
+   [INFO DRT-0199]   Number of violations = 0.   (after the diode pass's route)
+   after the ECO, extracted:                 setup -0.81, hold -0.08 (04:45 to 06:38)
+
+As in the runs before (run 32: -0.74 and +0.02 after this round), the
+first round's routed result misses setup, which the next rounds repair.
 
 Run 39 was stopped at 06:05, during that session, so that its cores could
 run the trials below; run 38 went on (section 6).
@@ -186,3 +191,36 @@ have lost their wires and the database has been extracted again, the
 changed nets on placement parasitics. s3's 0.399 ns is such an estimate,
 before routing; trial s4, the same code on seven threads, went on to the
 round's repair, route and closure check (section 6).
+
+6 Where the runs stopped
+========================
+
+Run 38 went on into the ECO's third session (the second functional round)
+at 06:38, which added five delay buffers ahead of the link clock's
+transmit tap (seven in run 36, six in the other machine's rebuild) and
+was routing when the run was stopped; the third round, the scan session,
+the finish stage and the sign-off command did not run. Trial s4 was in
+its detailed route when it was stopped, so no routed result has yet met
+or missed the closure checks.
+
+7 Not checked, and open
+=======================
+
+- No ``make signoff`` of the repeatable flow has ended, so there is no
+  release whose run record a rebuild can be compared with to the end. The
+  stage checksums in ``38_stage_hashes.txt`` reach the ECO's first session
+  (``5_2_eco_shift.odb``, from 0fc4a3f's ECO script, whose shift session
+  c97cda9 does not change; not rerun at c97cda9).
+- Runs 38 and 39 agree through the ECO's first session; the later ECO
+  sessions, the finish stage (GDS, extraction) and the hand-off were not
+  run twice.
+- Closure from a start other than release 1.5's has not been shown: the
+  levelling's 0.399 ns is an estimate before routing, on a database that
+  had no functional round, and the closure checks have not run on a routed
+  result.
+- The causes were found on one machine kind. The global placement on one
+  thread is repeatable here; whether the tool's single-thread result is the
+  same on a processor of another kind was not tried.
+- A stage's stamp holds its inputs' paths with their checksums, and some
+  paths are absolute, so a build folder moved to another checkout reruns
+  from synthesis. Results are not affected; only time is.
