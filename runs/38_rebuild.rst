@@ -199,9 +199,10 @@ Run 38 went on into the ECO's third session (the second functional round)
 at 06:38, which added five delay buffers ahead of the link clock's
 transmit tap (seven in run 36, six in the other machine's rebuild) and
 was routing when the run was stopped; the third round, the scan session,
-the finish stage and the sign-off command did not run. Trial s4 was in
-its detailed route when it was stopped, so no routed result has yet met
-or missed the closure checks.
+the finish stage and the sign-off command did not run. Trial s4's detailed
+route ended its eight iterations with 156 violations and 22 antenna nets,
+and the trial was stopped in its diode pass, before its closure check; so
+no routed result has yet met or missed the closure checks.
 
 7 Not checked, and open
 =======================
