@@ -49,6 +49,8 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 37    ``37_signoff.rst``           sign-off        +0.073 ns   0          +0.053 ns  n/a       0      2.62 mm2
 38    ``38_rebuild.rst``           ECO             -0.336 ns   n/a        -0.07 ns   507       472    2.61 mm2
 39    ``38_rebuild.rst``           ECO             -0.336 ns   n/a        -0.07 ns   507       472    2.61 mm2
+40    ``40_rebuild.rst``           ECO third       +0.141 ns   n/a        -1.384 ns  n/a       0      n/a
+41    ``40_rebuild.rst``           ECO third       +0.141 ns   n/a        -1.384 ns  n/a       0      n/a
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -104,3 +106,7 @@ stopped in the ECO stage; their WNS and hold are the routing stage's at
 global route after its repair (scan_en held low), their DRC count the
 routing stage's own after its diode pass, and their area the routing
 stage's design area. Both wrote the same results through routing.
+Runs 40 and 41 continue them at ebc1d49 and stopped at the ECO's third
+round, whose closure check missed; their WNS and hold are that session's
+extracted figures (both corners loaded), their DRC count its router's own.
+Both wrote the same results through the third round.

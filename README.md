@@ -37,10 +37,13 @@ own build through scan stitching with them. The ECO's last rounds now
 check their result against closure targets with margin and stop with an
 error on a miss; the core clock levelling now works in passes, each
 judged on parasitics read again (trials in `runs/38_rebuild.rst`,
-section 5). Runs 38 and 39 were stopped in the ECO stage, before those
-rounds, so no routed result has met or missed the new checks yet. No
-release has been built by the repeatable flow, so a receiving team cannot
-rebuild any release; that, and closure from the new start, are open.
+section 5). Runs 40 and 41 (`runs/40_rebuild.rst`) ran the ECO stage at
+ebc1d49 in the same two checkouts: every result up to the third round's
+was the same in both (`runs/40_stage_hashes.txt`), and the third round's
+closure check stopped both, with hold at -1.384 ns and the core clock
+spread at 2.807 ns against targets of 0.05 and 0.50 ns. No release has
+been built by the repeatable flow, so a receiving team cannot rebuild any
+release; that, and closure from the new start, are open.
 
 The figures below are release 1.5's, from run 36 at 359285a, as it was
 handed off; a rebuild today does not reproduce them. Flow run 36 is
@@ -191,20 +194,23 @@ folder, stages at 359285a, sign-off at cd84ac4; run 37's are the same).
 | DRC, LVS | clean, no waiver | pass, pass | signoff `drc`, `lvs` |
 | Scan shift, BIST, four-state reset, final netlist | pass | pass | own scripts |
 | Scan enables held at 0 in operation (proof of `func_scan.sdc`) | every SCE pin | 4,673 of 4,673 | `flow/checks/scan_enable.py` |
-| Rebuild: stage results equal to the release's record | every stage | not met for release 1.5; the repeatable flow met it through routing (runs 38 and 39, not a release) | `make stage_hashes REFERENCE=...` |
+| Rebuild: stage results equal to the release's record | every stage | not met for release 1.5; the repeatable flow met it through routing (runs 38 and 39) and through the ECO's third round (runs 40 and 41, which missed its closure check; not a release) | `make stage_hashes REFERENCE=...` |
 
 ## Open items and what limits them
 
 - **No rebuildable release.** Release 1.5's layout came from a global
   placement that no run repeats; the repeatable flow (from 1c63474) has
-  not yet completed `make signoff` with its closure checks (runs 38 and
-  39 were stopped in the ECO stage). Until it does, the base of a metal
+  not yet completed `make signoff`: runs 40 and 41 stopped at the ECO's
+  third round, on its closure check. Until it does, the base of a metal
   revision is missing.
-- **Closure from another start.** The ECO's core clock levelling reached
-  0.399 ns at slow on the new start's first ECO database, an estimate
-  before routing (trial s3); no routed result of the repeatable flow has
-  been judged against the 0.50 ns, 0.05 ns hold and 0.03 ns setup targets
-  of its closure check.
+- **Closure from another start.** From the repeatable flow's start the
+  third round's levelling reached 0.845 ns after its first pass and 0.901
+  ns after its second, which it kept; once routed and extracted, the core
+  clock ran from 2.681 to 5.487 ns at slow (2.807 ns of spread), and hold
+  was -1.384 ns (runs 40 and 41). The late sink and the cause of the 1.95
+  ns jump after routing have not been read yet; the missed database is
+  kept for that. The levelling also has no step that undoes a pass which
+  widens the spread.
 - **Routing, top_layer ('tool:' row).** The routing check counts the 71
   bond-pad ports on TopMetal2 as signals above Metal5; the pad ring needs
   them there. `flow/checks/signal_layers.py` stands in and passes.
