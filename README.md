@@ -209,7 +209,9 @@ folder, stages at 359285a, sign-off at cd84ac4; run 37's are the same).
   clock ran from 2.681 to 5.487 ns at slow (2.807 ns of spread), and hold
   was -1.384 ns (runs 40 and 41). The late sink is a persistence register
   whose clock gate (`sg13g2_slgcp_1`) drives a routed net of 0.33 pF at a
-  2.1 ns slew; why that wire is long has not been read yet. The levelling also has no step that undoes a pass which
+  2.1 ns slew: the levelling lifted leaf buffers 400 to 660 um away onto
+  that weak gate's output, and its estimate before routing did not show
+  the delay. The levelling also has no step that undoes a pass which
   widens the spread.
 - **Routing, top_layer ('tool:' row).** The routing check counts the 71
   bond-pad ports on TopMetal2 as signals above Metal5; the pad ring needs
