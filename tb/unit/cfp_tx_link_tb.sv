@@ -8,6 +8,7 @@
 module cfp_tx_link_tb;
 
   localparam int PREFILL_WORDS = 4;
+  localparam int START_WAIT    = 16;
   localparam int LINE_WIDTH    = 32;
 
   // ==========================================================================
@@ -97,15 +98,26 @@ module cfp_tx_link_tb;
   end
 
   // Pins
+  int unsigned held_cycles = 0;
+
   always @(posedge link_clk) begin
     if (fifo_read && rst_n) begin
       occupancy--;
       if (fifo_data[24] && !tx_valid) begin
         line_starts++;
-        if (occupancy + 1 < PREFILL_WORDS) begin
-          fail($sformatf("line started after a pause with %0d words held", occupancy + 1));
+        if (occupancy + 1 < PREFILL_WORDS && held_cycles < START_WAIT) begin
+          fail($sformatf("line started after a pause with %0d words held after %0d cycles",
+                         occupancy + 1, held_cycles));
         end
       end
+      held_cycles = 0;
+    end else if (rst_n && !fifo_empty && fifo_data[24] && !tx_valid) begin
+      held_cycles++;
+      if (held_cycles > START_WAIT) begin
+        fail($sformatf("line start held for %0d cycles", held_cycles));
+      end
+    end else begin
+      held_cycles = 0;
     end
   end
 
@@ -221,15 +233,25 @@ module cfp_tx_link_tb;
     write_word({1'b1, 1'b1, 24'h123456});
     write_word({1'b0, 1'b0, 24'h234567});
     write_word({1'b0, 1'b0, 24'h345678});
-    repeat (40) @(posedge link_clk);
-    if (sent != 0) begin
-      fail("line started with three words held");
-    end
     write_word({1'b0, 1'b0, 24'h456789});
     wait_drained();
     if (sent != 4) begin
       fail($sformatf("%0d pixels sent after the fourth word", sent));
     end
+
+    $display("-- a short line leaves after the start wait");
+    write_word({1'b1, 1'b1, 24'h567890});
+    write_word({1'b0, 1'b0, 24'h678901});
+    write_word({1'b0, 1'b0, 24'h789012});
+    repeat (10) @(posedge link_clk);
+    if (sent != 4) begin
+      fail("short line left before the start wait");
+    end
+    repeat (30) @(posedge link_clk);
+    if (sent != 7) begin
+      fail($sformatf("%0d of 3 pixels of a short line sent after the start wait", sent - 4));
+    end
+    wait_drained();
 
     $display("-- a gap inside a line resumes without prefill");
     write_word({1'b0, 1'b1, 24'h111111});
