@@ -69,14 +69,40 @@ module cfp_core
   // ==========================================================================
 
   logic soft_reset;
-  logic datapath_request_n;
+  logic link_soft_reset;
+  logic core_soft_reset;
+  logic link_request_n;
+  logic core_request_n;
   logic control_rst_n;
   logic core_rst_n;
   logic link_rst_n;
 
-  // The soft reset comes from a scan flop and is kept off the reset request
+  // The soft reset takes the link domain on a link clock edge, so that the
+  // transmit outputs never change between tx_clk edges, and the core
+  // datapath after it, so that the output FIFO's read side is in reset
+  // before its write side. rst_n stays asynchronous.
+  cfp_sync #(
+    .WIDTH (1)
+  ) u_link_soft_sync (
+    .clk      (link_clk),
+    .rst_n    (rst_n),
+    .data_in  (soft_reset),
+    .data_out (link_soft_reset)
+  );
+
+  cfp_sync #(
+    .WIDTH (1)
+  ) u_core_soft_sync (
+    .clk      (core_clk),
+    .rst_n    (rst_n),
+    .data_in  (link_soft_reset),
+    .data_out (core_soft_reset)
+  );
+
+  // The soft reset comes from a scan flop and is kept off the reset requests
   // in test mode, where rst_n alone must control every flop.
-  assign datapath_request_n = rst_n & ~(soft_reset & ~test_mode);
+  assign link_request_n = rst_n & ~(link_soft_reset & ~test_mode);
+  assign core_request_n = rst_n & ~(core_soft_reset & ~test_mode);
 
   cfp_reset_sync u_control_reset (
     .clk        (core_clk),
@@ -87,14 +113,14 @@ module cfp_core
 
   cfp_reset_sync u_core_reset (
     .clk        (core_clk),
-    .rst_n      (datapath_request_n),
+    .rst_n      (core_request_n),
     .test_mode  (test_mode),
     .sync_rst_n (core_rst_n)
   );
 
   cfp_reset_sync u_link_reset (
     .clk        (link_clk),
-    .rst_n      (datapath_request_n),
+    .rst_n      (link_request_n),
     .test_mode  (test_mode),
     .sync_rst_n (link_rst_n)
   );

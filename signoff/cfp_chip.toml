@@ -107,7 +107,7 @@ reason = "read data is loaded within 8 core cycles of edge 7 and held, and the S
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "chip reset into cfp_reset_sync of the control, core and link domains"
+reason = "chip reset into cfp_reset_sync of the control, core and link domains, and into the soft reset's synchronizers, whose data input is then low"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -116,10 +116,22 @@ to     = ["*u_core_ready_sync*"]
 reason = "core ready, the core's released reset, enters the link domain as a level through cfp_sync"
 
 [[crossing]]
-scheme = "reset"
-from   = ["*u_regs*soft_reset*", "*u_core_reset*", "*u_link_reset*"]
-modes  = ["func"]
-reason = "soft reset into the link domain, and each FIFO side's reset into the other side, through cfp_reset_sync"
+scheme = "synchroniser"
+from   = ["*u_regs*soft_reset*"]
+to     = ["*u_link_soft_sync*"]
+reason = "soft reset into the link domain through cfp_sync, so that the link domain enters it on a link clock edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_link_soft_sync*"]
+to     = ["*u_core_soft_sync*"]
+reason = "the link domain's soft reset back into the core through cfp_sync, so that the core datapath enters it after the link domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_core_reset*", "*u_link_reset*"]
+to     = ["*u_read_reset_sync*", "*u_write_reset_sync*"]
+reason = "each FIFO side's reset into the other side through cfp_sync, so that a side's pointers change only on its own clock edges"
 
 # FIFOs
 [[crossing]]
