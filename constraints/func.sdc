@@ -85,15 +85,22 @@ set_input_delay -clock spi_sclk -clock_fall -min  0.000 [get_ports spi_mosi]
 set_output_delay -clock spi_sclk -max 16.000 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min  0.000 [get_ports spi_miso]
 
+# spi_cs_n clears the transfer flops, whose edge 23 takes the write, so it is
+# timed against the rising edge of spi_sclk. The host lowers it at least 20 ns
+# before the first rising edge and raises it at least 20 ns after the last,
+# which the recovery, removal and hold checks of those flops hold to.
+set_input_delay -clock spi_sclk -max 20.000 [get_ports spi_cs_n]
+set_input_delay -clock spi_sclk -min 20.000 [get_ports spi_cs_n]
+
 # ------------------------------------------------------------------------------
 # Asynchronous ports
 # ------------------------------------------------------------------------------
 
-set async_inputs [get_ports {rst_n spi_cs_n scan_en}]
+set async_inputs [get_ports {rst_n scan_en}]
 
-# rst_n and spi_cs_n only clear flops, and scan_en is gated off while test mode
-# is low. Their paths are bounded to one core period from the pin, with no hold
-# check, because nothing at the board is clocked against them.
+# rst_n only clears flops, and scan_en is gated off while test mode is low.
+# Their paths are bounded to one core period from the pin, with no hold check,
+# because nothing at the board is clocked against them.
 set_max_delay 9.700 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
