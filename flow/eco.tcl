@@ -1462,12 +1462,44 @@ if {$repairs} {
     # (0.77 ns), its latest arrival unchanged from before the levelling,
     # after 38 leaves had moved up one level and 120 early leaves and gates
     # had taken one delay buffer each.
+    # A lift or a spare move hangs pins on a new driver, with a routed wire
+    # to them that the estimate before routing reads early. It is taken only
+    # onto a net that a buffer of the tree's list drives, within the tree's
+    # buffer distance of 300 um. In flow run 40 lifts onto the outputs of two
+    # persistence clock gates (sg13g2_slgcp_1) reached 400 to 660 um and,
+    # routed, gave nets of 0.33 pF with 2.1 ns slews and a latest register
+    # 1.95 ns later than its estimate.
+    proc lift_refusal {net inst} {
+      global dbu
+      set driver [driver_of $net]
+      if {$driver == "NULL"} {
+        return "its new net has no driver"
+      }
+      set source [$driver getInst]
+      set master [[$source getMaster] getName]
+      if {$master ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+        return "its new driver [$source getName] is a $master"
+      }
+      lassign [centre_of [$source getBBox]] source_x source_y
+      lassign [centre_of [$inst getBBox]] x y
+      set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu)}]
+      if {$distance > 300} {
+        return [format "its new driver %s lies %.0f um away" [$source getName] $distance]
+      }
+      return ""
+    }
+
+    # Each pass is journaled, and a pass that widens the spread is undone.
+    lassign [spread_with_spares $sinks] start_lo start_hi
+    set last_spread [expr {$start_hi - $start_lo}]
     set bypassed 0
     set lifted 0
     set spares_moved 0
     set delayed 0
     for {set pass 1} {$pass <= $level_passes} {incr pass} {
       set changes_before [expr {$bypassed + $lifted + $delayed + $spares_moved}]
+      set counts_before [list $bypassed $lifted $spares_moved $delayed]
+      odb::dbDatabase_beginEco $block
       lassign [spread_of $sinks] lo hi
       # Late gates
       foreach inst [$block getInsts] {
@@ -1628,6 +1660,11 @@ if {$repairs} {
         if {$above == "NULL"} {
           continue
         }
+        set refusal [lift_refusal $above $leaf]
+        if {$refusal != ""} {
+          puts [format "%s: registers late at %.3f ns, but %s, left" [$leaf getName] $late $refusal]
+          continue
+        }
         set name [$parent getName]
         set step [expr {[get_property [get_pins $name/X] arrival_max_rise] -
                         [get_property [get_pins $name/A] arrival_max_rise]}]
@@ -1752,7 +1789,8 @@ if {$repairs} {
             if {$up_arrival < $lo + 0.02} {
               break
             }
-            if {$up_arrival <= $spare_hi && [input_loads $net] + [llength $flops] <= $max_fanout} {
+            if {$up_arrival <= $spare_hi && [input_loads $net] + [llength $flops] <= $max_fanout &&
+                [lift_refusal $net [lindex $flops 0]] == ""} {
               set target $net
               break
             }
@@ -1873,10 +1911,25 @@ if {$repairs} {
       set changes [expr {$bypassed + $lifted + $delayed + $spares_moved - $changes_before}]
       puts [format "levelling pass %d: %d changes, core clock %.3f to %.3f ns with the spare flops (%.3f ns)" \
         $pass $changes $all_lo $all_hi [expr {$all_hi - $all_lo}]]
+      # A pass that widens the spread is undone, and one that does not
+      # narrow it ends the levelling. In flow run 40 the second pass took
+      # the estimate from 0.845 to 0.901 ns and was kept.
+      if {$all_hi - $all_lo > $last_spread + 0.005} {
+        odb::dbDatabase_undoEco $block
+        lassign $counts_before bypassed lifted spares_moved delayed
+        puts "nets without wires after undoing levelling pass $pass: [drop_changed_wires]"
+        save_design 5_2_eco_${mode}_level_${pass}_undone.odb
+        estimate_parasitics -placement
+        extract 5_2_eco_${mode}_level_${pass}_undone.odb
+        lassign [spread_with_spares $sinks] undone_lo undone_hi
+        puts [format "levelling: pass %d widened the spread to %.3f ns against %.3f ns before it, undone (%.3f to %.3f ns)" \
+          $pass [expr {$all_hi - $all_lo}] $last_spread $undone_lo $undone_hi]
+        break
+      }
+      odb::dbDatabase_endEco $block
       if {$all_hi - $all_lo <= $level_spread || $changes == 0} {
         break
       }
-      # A pass that does not narrow the spread ends the levelling.
       if {$pass > 1 && $all_hi - $all_lo > $last_spread - 0.005} {
         puts [format "levelling: pass %d left the spread at %.3f ns against %.3f ns before it, stopped" \
           $pass [expr {$all_hi - $all_lo}] $last_spread]
