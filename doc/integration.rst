@@ -271,10 +271,15 @@ The peak workload is the sustained-workload run of the testbench. It streams
 four frames of 256 by 48 samples, each a full color box, at link rate with
 persistence on and random velocity and power, and reloads the color map
 during the third frame (Dibber-CFP verification, section 2). The sign-off
-power check of flow run 30 takes the activity of every pin from that run
-(161,586 pins, all annotated), with ``core_clk`` at 9.708 ns, ``rx_clk`` at
-10 ns and ``spi_sclk`` at 40 ns. Its results at the typical corner are
-listed below.
+power and static IR checks take their activity from the peak window of that
+run (the gapless frames at link rate with persistence on). Their figures at
+that window are open.
+
+The figures below come from flow run 30. Its power check took the activity
+of every pin over the whole workload run (161,586 pins, all annotated), with
+``core_clk`` at 9.708 ns, ``rx_clk`` at 10 ns and ``spi_sclk`` at 40 ns, and
+its figures are therefore the whole run's average, not the peak. The results
+at the typical corner are listed below.
 
 =====================  ========
 Group                  Power
@@ -287,9 +292,9 @@ Pad cells              39.8 mW
 Total                  80.3 mW
 =====================  ========
 
-The core cells and macros take 40.4 mW of the total, about 34 mA from VDD.
-The activity comes from a simulation without cell delays, so glitch power is
-not included.
+The core cells and macros take 40.4 mW of the total, about 34 mA from VDD,
+averaged over the whole run. The activity comes from a simulation without
+cell delays, so glitch power is not included.
 
 The specification limits the static drop to 2% of 1.2 V on each rail at 1.25
 times the peak workload's power. A static drop scales with the current, so
@@ -297,22 +302,23 @@ the sign-off IR check holds each rail to 2% / 1.25 = 1.6% at the workload's
 own power. The check solves the grid of flow run 30 with the core supply pads'
 pin shapes on TopMetal2 as ideal sources and leaves out the pads' own
 current. IOVDD and IOVSS feed no core cell and were not analysed. The worst
-drop of each rail is listed below.
+drop of each rail at the whole run's average power is listed below.
 
 =====  ================  =================  ===========================================  =================
-Rail   Drop at workload  At 1.25 times      Worst node (x, y in um)                      Picture
+Rail   Drop at average   At 1.25 times      Worst node (x, y in um)                      Picture
 =====  ================  =================  ===========================================  =================
 VDD    2.56 mV (0.21%)   3.20 mV (0.27%)    ``DECAP_363_3602`` (2090.6, 1731.8)          ``runs/ir_vdd.png``
 VSS    10.85 mV (0.90%)  13.56 mV (1.13%)   ``u_core/u_filter/u_atan2/hold15116``        ``runs/ir_vss.png``
                                             (368.4, 2030.1)
 =====  ================  =================  ===========================================  =================
 
-Both rails stay under 1.6% at the workload's power and under 2% at 1.25
-times that power. On VSS the worst node lies on the Metal1 row at y = 2030
-um, at the west end of the channel under the top frame-store row, where
-flow run 22 had its worst drop as well. The pictures are drawn by
-``flow/ir_map.py`` from the voltage tables of the IR check. Each pixel shows the worst drop in its area, from blue at no drop to
-red at the rail's worst drop.
+Both rails stay under 1.6% at the whole run's average power and under 2% at
+1.25 times that power. The drop at the peak window's power is open. On VSS
+the worst node lies on the Metal1 row at y = 2030 um, at the west end of the
+channel under the top frame-store row, where flow run 22 had its worst drop
+as well. The pictures are drawn by ``flow/ir_map.py`` from the voltage tables
+of the IR check. Each pixel shows the worst drop in its area, from blue at no
+drop to red at the rail's worst drop.
 
 2.5 Board load and drive
 ------------------------
@@ -359,7 +365,9 @@ comes out of that margin.
 
 The beamformer must also keep the frame-gap rule of the interface document
 (Dibber-CFP interface, section 3.2): at most 1,023 or at least 1,397 link
-cycles between frames at W = 256.
+cycles between frames at W = 256. After a link error, a frame whose first
+sample arrives at least 16/15 L + 64 core cycles after the offending sample
+(348 link cycles at W = 256, with L as defined there) is accepted.
 
 2.7 SPI timing
 --------------
@@ -381,6 +389,7 @@ Parameter                                             Value       Flow run 35 (s
 ``spi_miso`` valid after the rising edge              16 ns max   setup slack 11.5 ns
 ``spi_cs_n`` high between transfers                   100 ns min
 ``spi_cs_n`` falling to the first rising edge         20 ns min
+``spi_cs_n`` low after the last rising edge           20 ns min
 ====================================================  ==========  ===================
 
 A write is 24 rising edges (command byte, then 16 data bits, most
@@ -400,8 +409,9 @@ The chip has three resets, listed below with their minimum lengths.
 Reset                       Clears                                      Minimum length
 ==========================  ==========================================  ========================
 ``rst_n`` low               every flop in every domain                  100 ns
-Soft reset (CONTROL bit 0)  core datapath and link domain, not the      one SPI write to the
-                            registers, SPI or BIST                      next (960 ns)
+Soft reset (CONTROL bit 0)  link domain, then core datapath, each on    one SPI write to the
+                            its own clock edge; not the registers,      next (960 ns)
+                            SPI or BIST
 ``spi_cs_n`` high           SPI shift register and bit counter          100 ns
 ==========================  ==========================================  ========================
 
@@ -409,8 +419,9 @@ The chip is brought up as follows.
 
 1. Ramp VDD and IOVDD with ``rst_n`` low, ``test_mode`` and ``scan_en`` low
    and ``spi_cs_n`` high. ``test_mode`` must stay low in operation.
-2. Start ``core_clk`` (103 MHz) and ``rx_clk`` (100 MHz), and keep ``rst_n``
-   low for at least 100 ns with both clocks running.
+2. Start ``core_clk`` (103 MHz) and ``rx_clk`` (100 MHz), each within
+   100 ppm of its rated frequency, and keep ``rst_n`` low for at least 100 ns
+   with both clocks running.
 3. Release ``rst_n`` with ``spi_cs_n`` high. The core and link domains leave
    reset 2 to 3 cycles of their own clock later.
 4. Wait at least 100 ns before the first SPI transfer.
@@ -441,8 +452,9 @@ unless stated.
 8. Start the receive link. The first frame after reset has no history.
 
 A processing register (CONTROL bit 1, PERSIST, HOLD and the three thresholds)
-takes effect for the first frame whose output starts after the write, so the
-registers can be changed while the display runs.
+is copied for each frame when its first pixel reaches the persistence stage,
+so the registers can be changed while the display runs (Dibber-CFP
+interface, section 7.2).
 
 3.3 Color-map load
 ------------------
@@ -505,8 +517,9 @@ each fault is listed below.
 Case                                           Outcome
 =============================================  ===================================================
 Sample without ``rx_sof`` while input waits    discarded silently
-``rx_sof`` or ``rx_sol`` missing or misplaced  LINK_ERROR set, sample discarded, flush started,
-                                               input dropped up to the next ``rx_sof``
+``rx_sof`` or ``rx_sol`` missing or misplaced  LINK_ERROR set, sample discarded, flush started
+                                               if the pipeline holds pixels, input dropped up to
+                                               the next ``rx_sof``
 ``rx_sof`` during a flush                      frame dropped, FRAME_DROPPED set
 Frame with an invalid geometry                 frame dropped, CONFIG_ERROR set
 =============================================  ===================================================

@@ -132,3 +132,12 @@ BIST result. The SPI slave passes writes as a toggle with held address and
 data, and reads as a toggle with a held address. The register bank answers a
 read by loading a held read-data register, which the SPI slave samples at
 edge 15 without a synchronizer.
+
+``cfp_core`` passes ``soft_reset`` through a two-flop ``cfp_sync`` on the link
+clock ahead of the link domain's ``cfp_reset_sync``, and from there through a
+second ``cfp_sync`` on the core clock ahead of the core datapath's. The link
+domain (capture, transmit registers and the link sides of the FIFOs) thus
+enters soft reset first, on a link clock edge, and the core datapath about 2
+core cycles later. Each FIFO takes the reset of its other side through a
+two-flop synchronizer on its own side's clock (Dibber-CFP interface, section
+6.1).

@@ -248,9 +248,11 @@ A frame is written without a blend (no history) when it is
 
 The processing registers (persistence enable, kv, kp, hc, tp, tv, tb) are
 copied for each frame when its first pixel reaches the persistence stage, and
-the same copy is used by the threshold for that frame. A write therefore takes
-effect from the first frame whose output starts after the write has been
-applied in the core.
+the same copy is used by the threshold for that frame. A write applied in the
+core before that copy applies to the frame, and a later write applies from
+the next frame whose copy is made after it. The rule seen
+at the pins is given in the interface document (Dibber-CFP interface, section
+7.2).
 
 4 Sequencing
 ============
@@ -284,7 +286,8 @@ made. Three cases arise.
   step control then runs a flush of L steps, rounded up to an even count. A
   flush step is made in 15 of every 16 core cycles (96.6 MS/s), so the tail
   leaves no faster than the transmit link sends it.
-- A link error (section 4.4) starts the same flush at once.
+- A link error (section 4.4) starts the same flush at once, if the pipeline
+  holds pixels.
 
 A flush step is an ordinary step with a zero-weight sample. It reads and
 writes the line buffers exactly as a sample step does, so the stored lines
@@ -316,25 +319,40 @@ at index 0 of a frame must carry ``rx_sof`` and ``rx_sol``, a sample at column
 ``rx_sof`` are discarded silently.
 
 On a mismatch the link-error status bit is set and the offending sample is
-discarded. The frame in progress, if any, is malformed. The step control then
-runs a flush from the current position, which sends the tails of earlier,
-complete frames. Pixel i of the malformed frame is sent only when
-i + (T - 1)/2 x W + 2 is less than the index of the offending sample, that is
-when its kernel was complete before the offending sample arrived. Input
-is dropped until the first ``rx_sof`` after the flush has ended, and that frame
-has no history. A frame-store word whose first pixel has been read is always
-written back, so no macro sees a read and a write in one cycle.
+discarded. The frame in progress, if any, is malformed. A flush is started
+from the current position if the pipeline holds pixels, and it sends the
+tails of earlier, complete frames. Pixel i of the malformed frame is sent only
+when i + (T - 1)/2 x W + 2 is less than the index of the offending sample,
+that is when its kernel was complete before the offending sample arrived.
+Input is dropped until the first ``rx_sof`` after the flush, if any, has
+ended, and that frame has no history. With an empty pipeline no flush is
+started, so a frame that follows at once is received, with no history, and
+the frame-dropped bit stays clear. A frame-store word whose first pixel has
+been read is always written back, so no macro sees a read and a write in one
+cycle.
 
 4.5 Output stream
 -----------------
 
 Output pixels leave in raster order. ``tx_sof`` marks pixel (0, 0) of a frame
-and ``tx_sol`` marks column 0 of each line. The transmit side starts a line
-after a pause only when the output FIFO holds 4 words, so a gapless input gives
-a gapless output. An input gap inside a frame freezes the pipeline and shows as
-a ``tx_valid`` gap at the same place in the output stream, which is 2 + D
-samples before the end of the output line that is (T - 1)/2 lines behind the
-input line.
+and ``tx_sol`` marks column 0 of each line. A line that follows a sent pixel
+goes out at once. After a pause the transmit side starts a line when the
+output FIFO holds 4 words, or once the line's first word has waited 16 link
+cycles. The margin of 4 words keeps the lines of a gapless input gapless,
+outside the tail of a flushed frame, and the wait lets a line of which only
+1 to 3 pixels are written (the sent part of a malformed frame) leave within
+the flush.
+
+The tail of a flushed frame leaves at the flush rate of 15 steps in 16 core
+cycles, below the link rate, so its lines have single-cycle gaps (10 in a
+gapless 256 x 4 frame followed by an idle flush).
+
+An input gap inside a frame freezes the pipeline. It uses up the output
+FIFO's margin, and once the FIFO is empty it shows as a ``tx_valid`` gap at
+the same place in the output stream, which is 2 + D samples before the end of
+the output line that is (T - 1)/2 lines behind the input line. The transmit
+side then takes each word as it arrives, without the margin, so single-cycle
+gaps can follow later, until a line starts after a pause.
 
 5 Pipeline
 ==========
@@ -454,6 +472,9 @@ Clock           Period      Source     Domain
 ``scan_clk``    20.0 ns     core_clk   every flop, in scan shift
 ==============  ==========  =========  ==========================================
 
+``core_clk`` and ``rx_clk`` must each lie within 100 ppm of its rated
+frequency (103 MHz and 100 MHz).
+
 The link clock serves the receive side at the south-west and the transmit side
 at the north-east, and its tree is balanced across both, so port registers
 stay within 300 ps of their mean. ``tx_clk`` is forwarded from the link clock
@@ -469,11 +490,17 @@ The crossings are listed below.
 Crossing                                Scheme
 ======================================  ==========================================================
 Receive samples into the core           ``cfp_async_fifo``, Gray pointers through two-flop ``cfp_sync``
-Core output into the transmit link      ``cfp_async_fifo``, 16 words, 4 held before a line starts
+Core output into the transmit link      ``cfp_async_fifo``, 16 words, 4 held (or 16 link cycles waited)
+                                        before a line starts after a pause
 SPI register writes into the core       toggle through ``cfp_sync``, data held until the next write
 Core read data into SPI                 sampled in the core on the request toggle, held to the transfer's end
 Core ready into the receive side        level through ``cfp_sync``
 Reset into each domain                  ``cfp_reset_sync``, asynchronous assert, synchronous release
+Soft reset into the link domain         two-flop ``cfp_sync`` on the link clock, ahead of the link domain's
+                                        ``cfp_reset_sync``
+Soft reset into the core datapath       second two-flop ``cfp_sync`` on the core clock, fed from the first,
+                                        ahead of the core datapath's ``cfp_reset_sync``
+Reset of one FIFO side into the other   two-flop ``cfp_sync`` on the clock of the side that takes it
 ======================================  ==========================================================
 
 Each crossing path is bounded by ``set_max_delay`` of at most 9.7 ns, one core
@@ -590,7 +617,11 @@ routing.
 
 Power at the peak workload is estimated at 100 to 150 mW, about 125 mA from the
 core supply. The static drop must stay within 2% of 1.2 V at 1.25 times that
-power, so within 1.6% (19.2 mV) at the workload's power.
+power, so within 1.6% (19.2 mV) at the workload's power. Sign-off takes the
+activity for the power and static IR checks from the peak window of the
+sustained-workload run (the gapless frames at link rate with persistence
+on), not from the whole run. The figures at that window are open
+(Dibber-CFP integration notes, section 2.4).
 
 9.4 Core clock tree
 -------------------
