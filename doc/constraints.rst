@@ -75,6 +75,8 @@ Ports                                           Clock         Input delay       
 ``spi_mosi``                                    ``spi_sclk``  0 to 16 ns from
                                                               the falling edge
 ``spi_miso``                                    ``spi_sclk``                    0 to 16 ns
+``spi_cs_n``                                    ``spi_sclk``  20 ns from the
+                                                              rising edge
 ==============================================  ============  ================  ============
 
 The time left inside the chip follows from the period, the delay outside and
@@ -101,8 +103,15 @@ the setup uncertainty.
   delay of ``spi_sclk``, the clock-to-output time and the output pad into
   10 pF.
 
-``rst_n``, ``spi_cs_n``, ``scan_en`` and ``irq`` have no port delay. They are
-bounded as described in section 4.
+- ``spi_cs_n`` clears the SPI transfer flops, whose edge 23 takes a write.
+  The host lowers it at least 20 ns before the first rising edge of
+  ``spi_sclk`` and raises it at least 20 ns after the last, so both input
+  delays are 20 ns against the rising edge. The recovery and removal checks
+  of the transfer flops and the hold check of the flop that takes the write
+  then give the margin against the insertion delay of ``spi_sclk``.
+
+``rst_n``, ``scan_en`` and ``irq`` have no port delay. They are bounded as
+described in section 4.
 
 3.2 Shift mode
 --------------
@@ -130,14 +139,14 @@ The exceptions of the functional mode are listed below.
 Paths                               Covers                                  Bound   Reason
 ==================================  ======================================  ======  =====================================================
 ``test_mode`` = 0                   clock muxes and reset bypasses          case    tied low on the board in operation
-from ``rst_n``, ``spi_cs_n``,       reset and clear pins, scan enable       9.7 ns  asynchronous clears and a static enable, against
-``scan_en``                                                                         which nothing outside is clocked
+from ``rst_n``, ``scan_en``         chip reset, scan enable                 9.7 ns  an asynchronous clear and a static enable, against
+                                                                                    which nothing outside is clocked
 to ``irq``                          interrupt output                        9.7 ns  read by the host as a level
-``rx_clk`` to ``core_clk``          input FIFO write pointer and words,     9.7 ns  pointers through ``cfp_sync``, words read only after
-                                    output FIFO read pointer, FIFO side             their pointer has passed it, resets through
-                                    resets                                          ``cfp_reset_sync``
-``core_clk`` to ``rx_clk``          output FIFO write pointer and words,    9.7 ns  through ``cfp_sync`` or ``cfp_reset_sync`` on the
-                                    input FIFO read pointer, core ready,            link clock
+``rx_clk`` to ``core_clk``          input FIFO write pointer and words,     9.7 ns  pointers and resets through ``cfp_sync``, words
+                                    output FIFO read pointer, FIFO side             read only after their pointer has passed it
+                                    resets, soft reset of the link domain
+``core_clk`` to ``rx_clk``          output FIFO write pointer and words,    9.7 ns  through ``cfp_sync`` on the link clock
+                                    input FIFO read pointer, core ready,
                                     soft reset, FIFO side resets
 ``spi_sclk`` to ``core_clk``        write and read request toggles, held    9.7 ns  toggles through ``cfp_sync``, address and data held
                                     address and data                                until the next request
