@@ -71,7 +71,9 @@
       "+test=geometry",
       "+test=flush",
       "+test=errors",
+      "+test=flush_tail",
       "+test=resets +verilator+rand+reset+2",
+      "+test=soft_reset_edges",
       "+test=spi",
       "+test=bist",
       "+test=test_mode"

@@ -31,39 +31,76 @@ the reset synchronizers. The scan shift itself is checked on the netlist by
 The runs below make up the sign-off bench. Each passes when its last line is
 BENCH PASS.
 
-=========  =====================================================================  ============
-Run        Content                                                                Finding
-=========  =====================================================================  ============
-workload   four 256 x 48 frames at link rate, persistence on, random velocity     R5
-           and power; a full color-map reload during the third frame; prints
-           ``FIGURE throughput_msps`` over one gapless box
-mmode      48 back-to-back frames of 8 samples, peak hold and age                 R1
-geometry   geometry written while frames stream, W = 255, H = 48, gaps inside     R1, R6
-           and between lines
-flush      frame frozen and flushed, gaps of 1,010 and 1,023 link cycles,         R1, S1 to S3
-           frame arriving during a flush
-errors     short, long and aborted lines and frames, an odd W x H and W < 8       R4, R6, S4
-           rejected, and a sweep of a probe frame failing at each sample index
-resets     ``rst_n``, soft reset and ``spi_cs_n`` alone and together at their     R2
-           minimum lengths, in mid-traffic, swept over SPI and FIFO transfers,
-           from a random start state, with an access right after each reset
-spi        every register, W1C against a new event, undefined addresses, cut      R2, R9
-           transfers, status read right after it changes, and a change at
-           edge 11 of a read, which only the next read may return
-bist       start refused outside soft reset and in mid-traffic, pass bits,        R3
-           interrupt, first frame after BIST without blend, and ``rst_n`` in
-           the second March element, after which color pixels show the map
-           that the march left (all ones) without a reload
-test_mode  ``test_mode`` high, ``scan_en`` low and ``rx_clk`` stopped:            none
-           ``tx_clk`` follows ``core_clk``, SPI transfers and link samples on
-           ``core_clk``, probe frames, and ``rst_n`` with an access right
-           after it; ``tx_rgb[3:0]`` carry scan outputs and are not compared
-=========  =====================================================================  ============
+================  =====================================================================  ============
+Run               Content                                                                Finding
+================  =====================================================================  ============
+workload          four 256 x 48 frames at link rate, persistence on, random velocity     R5
+                  and power; a full color-map reload during the third frame; prints
+                  ``FIGURE throughput_msps`` over one gapless box, and
+                  ``FIGURE peak_start_ns`` and ``peak_end_ns`` around the peak window
+                  (section 2.1)
+mmode             48 back-to-back frames of 8 samples, peak hold and age                 R1
+geometry          geometry written while frames stream, W = 255, H = 48, gaps inside     R1, R6
+                  and between lines
+flush             frame frozen and flushed, gaps of 1,010 and 1,023 link cycles,         R1, S1 to S3
+                  frame arriving during a flush
+errors            short, long and aborted lines and frames, an odd W x H and W < 8       R4, R6, S4
+                  rejected, and a sweep of a probe frame failing at each sample index
+flush_tail        16 x 4 frames that fail with the link idle afterwards, so that         none
+                  their sent part (1 to 33 pixels) ends at column 0, 1 or 2 of lines
+                  0 to 2; every due pixel must reach the pins within 16/15 L + 64
+                  core cycles of the offending sample (994 ns at W = 16), and no
+                  other pixel may follow
+resets            ``rst_n``, soft reset and ``spi_cs_n`` alone and together at their     R2
+                  minimum lengths, in mid-traffic, swept over SPI and FIFO transfers,
+                  from a random start state, with an access right after each reset
+soft_reset_edges  gapless 256 x 16 frames, and a soft reset set and cleared while        none
+                  pixels stream out, in 8 rounds that start the SPI write at 8 phases
+                  of ``core_clk`` against ``tx_clk``; the frame after each reset must
+                  be received whole
+spi               every register, W1C against a new event, undefined addresses, cut      R2, R9
+                  transfers, status read right after it changes, and a change at
+                  edge 11 of a read, which only the next read may return
+bist              start refused outside soft reset and in mid-traffic, pass bits,        R3
+                  interrupt, first frame after BIST without blend, and ``rst_n`` in
+                  the second March element, after which color pixels show the map
+                  that the march left (all ones) without a reload
+test_mode         ``test_mode`` high, ``scan_en`` low and ``rx_clk`` stopped:            none
+                  ``tx_clk`` follows ``core_clk``, SPI transfers and link samples on
+                  ``core_clk``, probe frames, and ``rst_n`` with an access right
+                  after it; ``tx_rgb[3:0]`` carry scan outputs and are not compared
+================  =====================================================================  ============
 
 The findings are those of the design review (Dibber-CFP design review). The
 assertions in the macro wrappers (MEN and BIST_MEN quiet round each BIST_EN
 edge, no read and write in one cycle of a frame-store macro) are checked in
-every run.
+every run. Every run also checks how the transmit outputs are launched. The
+simulation has no delays, so ``tx_valid``, ``tx_sol``, ``tx_sof`` and
+``tx_rgb`` may change only in the time step of a rising edge of ``tx_clk``.
+Only ``rst_n``, which is asynchronous, may clear them between edges, and a
+soft reset gets no such exception.
+
+2.1 Peak window
+---------------
+
+The power check takes its activity from the workload run between two
+figures that the run prints. The window opens at the rising edge of
+``tx_clk`` that launches pixel (0, 0) of the second frame and closes at the
+rising edge of ``rx_clk`` that captures that frame's last sample. The second
+frame follows the first back to back at link rate with persistence on, and
+is blended with it, so every unit from the receive link to the transmit link
+works on it throughout. The run fails unless that frame arrives as 12,288
+gapless samples and ``tx_valid`` stays high across the window. The window
+is listed below.
+
+===================  ============  ==========================================
+Figure               Value         Event
+===================  ============  ==========================================
+``peak_start_ns``    436,245 ns    first pixel of frame 2 leaves
+``peak_end_ns``      556,245 ns    last sample of frame 2 is captured
+===================  ============  ==========================================
+
+The window spans 120 us, or 12,000 link cycles.
 
 3 Results
 =========
@@ -74,7 +111,7 @@ design,bench``, ``--only coverage`` and ``--only mutants`` at 3 taps.
 ===============================  =========================  ===================
 Item                             Result                     Bar
 ===============================  =========================  ===================
-Bench runs                       9 of 9 pass                all
+Bench runs                       11 of 11 pass              all
 Bench time, all runs             27.4 to 43 s               40 s
 Throughput (workload)            100.00 MS/s                at least 100.00
 Line coverage                    99.4% (927 of 933)         90%
@@ -151,5 +188,19 @@ TISSUE_THRESHOLD            a request while the held        core cycle of edge 2
   survivors are carry bits of the split CORDIC adders (stages 3 and 4). They
   move x or y by one unit, which changes the angle only when a later rotation
   decision is that close, and the random cases do not reach such a vector.
+- The flush_tail run holds each due pixel to the end of the flush, 994 ns
+  after the offending sample at W = 16. The design sends the last one after
+  425 to 435 ns when the sent part ends early in line 0, so a start delay up
+  to about 55 link cycles longer would still pass. The interface document
+  gives no tighter bound for a single line.
+- Of the flush_tail cases, only those whose sent part lies in line 0 leave
+  a line start alone in the output FIFO after a pause. In the cases of lines
+  1 and 2 the last line follows a sent pixel, so they do not depend on the
+  16-cycle start.
+- The edge check of the transmit outputs holds only without delays. With
+  cell delays it would need the window of 0 to 6 ns after the edge that the
+  interface document allows.
+- The soft reset reaches the core datapath two core cycles after the link
+  domain. The pins show only the link domain's entry.
 - Gate-level runs of the bench on the synthesized and final netlists have not
   been made in this state of the design.

@@ -16,7 +16,6 @@ module cfp_chip_tb;
   localparam real RX_LAUNCH    = 2.0;
   localparam real CORE_DEFAULT = 9.708;
   localparam real CORE_PHASE   = 1.3;
-  localparam real TX_DELAY     = 4.0;
   localparam real SPI_PERIOD   = 40.0;
   localparam real SPI_LEAD     = 20.0;
   localparam real SPI_GAP      = 100.0;
@@ -611,10 +610,8 @@ module cfp_chip_tb;
   endfunction
 
   // Link clock phase. tx_clk is a forwarded copy of rx_clk, so it rises less
-  // than half a period after rx_clk, and the outputs change within 4.0 ns of
-  // its rising edge. Changes to all zero are left out, since a reset clears
-  // the outputs at any time. An edge in the same time step as the reference
-  // edge may be seen first, so a full period counts as zero.
+  // than half a period after rx_clk. An edge in the same time step as the
+  // reference edge may be seen first, so a full period counts as zero.
   realtime rx_rise_time;
   realtime tx_rise_time;
 
@@ -626,16 +623,36 @@ module cfp_chip_tb;
 
   always @(posedge rx_clk) rx_rise_time = $realtime;
 
+  // Transmit outputs launched from tx_clk alone. Simulation has no delays, so
+  // every change must fall in the time step of a rising edge of tx_clk, whose
+  // event may be taken before or after the change. A change left unmatched
+  // fails at the next falling edge. Only rst_n is asynchronous; the soft reset
+  // gets no exception, since it must also reach the outputs on an edge.
+  realtime     off_edge_time;
+  bit          off_edge_pending;
+  logic [26:0] tx_word;
+
   always @(posedge tx_clk) begin : tx_clock_watch
     tx_rise_time = $realtime;
+    if (off_edge_pending && off_edge_time == $realtime) off_edge_pending = 1'b0;
     if (monitor_on && !test_mode && since(rx_rise_time) >= RX_PERIOD / 2.0)
       fail($sformatf("tx_clk rises %0.2f ns after rx_clk", since(rx_rise_time)));
   end
 
   always @(tx_valid or tx_sol or tx_sof or tx_rgb) begin : tx_output_watch
-    if (monitor_on && rst_n === 1'b1 && {tx_valid, tx_sol, tx_sof, tx_rgb & rgb_mask} !== 27'h0 &&
-        since(tx_rise_time) > TX_DELAY)
-      fail($sformatf("transmit outputs change %0.2f ns after tx_clk rises", since(tx_rise_time)));
+    if ({tx_valid, tx_sol, tx_sof, tx_rgb & rgb_mask} !== tx_word) begin
+      tx_word = {tx_valid, tx_sol, tx_sof, tx_rgb & rgb_mask};
+      if (monitor_on && rst_n === 1'b1 && $realtime != tx_rise_time && !off_edge_pending) begin
+        off_edge_pending = 1'b1;
+        off_edge_time    = $realtime;
+      end
+    end
+  end
+
+  always @(negedge tx_clk) begin : tx_edge_check
+    if (off_edge_pending)
+      fail($sformatf("transmit outputs change %0.3f ns after a rising edge of tx_clk, not on it (tx_valid %b)",
+                     off_edge_time - tx_rise_time + (tx_rise_time > off_edge_time ? RX_PERIOD : 0.0), tx_valid));
   end
 
   // Sampled mid-cycle, where the data launched on the rising edge is stable
@@ -811,14 +828,18 @@ module cfp_chip_tb;
                        1'b1, 8'd0, RANDOM_POWER, 1'b1);
   endfunction
 
-  task automatic wait_required(input string what);
+  task automatic wait_required_within(input string what, input real limit);
     realtime deadline;
-    deadline = $realtime + PROBE_LIMIT;
+    deadline = $realtime + limit;
     while (required_pending > 0) begin
       if ($realtime > deadline)
-        fail($sformatf("%s: %0d pixels still due after %0.0f ns", what, required_pending, PROBE_LIMIT));
+        fail($sformatf("%s: %0d pixels still due after %0.0f ns", what, required_pending, limit));
       #(100.0);
     end
+  endtask
+
+  task automatic wait_required(input string what);
+    wait_required_within(what, PROBE_LIMIT);
   endtask
 
   // Drain past the idle flush
@@ -989,14 +1010,78 @@ module cfp_chip_tb;
   // Workload
   // ==========================================================================
 
+  // Peak window for power. The second frame of the case follows the first
+  // back to back at link rate with persistence on, and blends with it. The
+  // window opens when that frame's first pixel is launched on tx_clk, so the
+  // whole pipeline holds it, and closes at the rx_clk edge that captures its
+  // last sample. Both links must carry a pixel on every cycle in between.
+  localparam int PEAK_FRAME = 2;
+
+  realtime peak_start;
+  realtime peak_end;
+  bit      peak_found;
+
+  task automatic watch_peak();
+    int     frames_in;
+    int     frames_out;
+    longint samples;
+    longint gaps;
+    bit     input_done;
+
+    frames_in  = 0;
+    frames_out = 0;
+    samples    = 0;
+    gaps       = 0;
+    input_done = 1'b0;
+    fork
+      begin
+        while (frames_in < PEAK_FRAME) begin
+          @(posedge rx_clk);
+          if (rx_valid === 1'b1 && rx_sof === 1'b1) frames_in++;
+        end
+        samples = 1;
+        do begin
+          peak_end = $realtime;
+          @(posedge rx_clk);
+          if (rx_valid === 1'b1 && rx_sof !== 1'b1) samples++;
+        end while (rx_valid === 1'b1 && rx_sof !== 1'b1);
+        input_done = 1'b1;
+      end
+      begin
+        while (frames_out < PEAK_FRAME) begin
+          @(negedge tx_clk);
+          if (tx_valid === 1'b1 && tx_sof === 1'b1) frames_out++;
+        end
+        peak_start = tx_rise_time;
+        while (!input_done) begin
+          @(negedge tx_clk);
+          if (tx_valid !== 1'b1 && !input_done) gaps++;
+        end
+      end
+    join
+    if (samples != longint'(BOX_SAMPLES))
+      fail($sformatf("frame %0d of the workload holds %0d gapless samples, not %0d", PEAK_FRAME, samples, BOX_SAMPLES));
+    if (gaps != 0)
+      fail($sformatf("%0d transmit gaps in the peak window", gaps));
+    if (peak_end <= peak_start)
+      fail("the peak window is empty");
+    peak_found = 1'b1;
+  endtask
+
   task automatic test_workload();
     real figure;
+    fork
+      watch_peak();
+    join_none
     run_case("workload");
     context_name = "workload";
     if (!box_done) fail($sformatf("no box of %0d pixels was sent", BOX_SAMPLES));
     figure = BOX_SAMPLES * 1000.0 / (box_last - box_first + RX_PERIOD);
     $display("FIGURE throughput_msps %0.2f", figure);
     if (figure < 99.995) fail($sformatf("throughput %0.2f MS/s is below 100.00", figure));
+    if (!peak_found) fail("no peak window was seen");
+    $display("FIGURE peak_start_ns %0.1f", peak_start);
+    $display("FIGURE peak_end_ns %0.1f", peak_end);
   endtask
 
   // ==========================================================================
@@ -1043,6 +1128,100 @@ module cfp_chip_tb;
       spi_write(ADDR_STATUS, LINK_ERROR);
     end
     drain("malformed frames", PROBE_DRAIN);
+  endtask
+
+  // ==========================================================================
+  // Sent part of a malformed frame after an idle link
+  // ==========================================================================
+
+  // Malformed frames of 16 x 4 with the link idle after the offending
+  // sample, so no later sample pushes the sent part out. Each due pixel must
+  // reach the pins within the flush, which ends 16/15 L + 64 core cycles after
+  // the offending sample (Dibber-CFP interface, section 3.2).
+  localparam int TAIL_WIDTH   = 16;
+  localparam int TAIL_HEIGHT  = 4;
+  localparam int TAIL_IDLE    = 5000;
+  localparam int TAIL_LEAD    = (LATERAL_TAPS - 1) / 2 * TAIL_WIDTH + 2;
+  localparam int TAIL_LATENCY = (LATERAL_TAPS - 1) / 2 * TAIL_WIDTH + 20;
+
+  typedef struct {
+    int offending;
+    bit sof;
+    bit sol;
+  } tail_case_t;
+
+  // The offending sample carries rx_sof or rx_sol where neither is allowed.
+  // The sent parts end at columns 2, 0 and 1 of line 0, and 0, 1, 2 and 0 of
+  // lines 1 and 2.
+  function automatic void push_tail_frame(input tail_case_t tail);
+    int         group;
+    logic [7:0] bmode;
+    bit         sof;
+    bit         sol;
+    group = next_group++;
+    for (int i = 0; i < tail.offending; i++) begin
+      sof   = (i == 0);
+      sol   = (i % TAIL_WIDTH == 0);
+      bmode = 8'($urandom_range(255, 1));
+      push_sample(sof, sol, 10'($urandom_range(3, 1)), 12'($urandom_range(4095, 2048)), bmode);
+      if (i + TAIL_LEAD < tail.offending)
+        push_expected(sof, sol, probe_pixel(bmode, 1'b1), probe_pixel(bmode, 1'b1), PIXEL_REQUIRED, group, 0);
+    end
+    push_sample(tail.sof, tail.sol, 10'd2, 12'h800, 8'd210);
+    push_idle(TAIL_IDLE);
+  endfunction
+
+  task automatic test_flush_tail();
+    tail_case_t cases[$];
+    longint     target;
+    int         due;
+    realtime    offending_time;
+    realtime    deadline;
+    real        flush_bound;
+    string      what;
+
+    context_name = "flush tail";
+    cases = '{'{21, 1'b1, 1'b0}, '{19, 1'b0, 1'b1}, '{20, 1'b1, 1'b1}, '{35, 1'b1, 1'b0},
+              '{36, 1'b0, 1'b1}, '{37, 1'b1, 1'b1}, '{51, 1'b1, 1'b0}};
+    flush_bound  = (16.0 / 15.0 * TAIL_LATENCY + 64.0) * core_period;
+    probe_width  = TAIL_WIDTH;
+    probe_height = TAIL_HEIGHT;
+    spi_write(ADDR_WIDTH, 16'(probe_width));
+    spi_write(ADDR_HEIGHT, 16'(probe_height));
+    spi_write(ADDR_TISSUE_THRESHOLD, {8'h00, PROBE_TISSUE});
+    tissue_in_force = PROBE_TISSUE;
+    load_probe_color();
+    spi_write(ADDR_STATUS, EVENT_BITS);
+
+    foreach (cases[c]) begin
+      what        = $sformatf("frame failing at sample %0d", cases[c].offending);
+      due         = cases[c].offending - TAIL_LEAD;
+      target      = samples_sent + cases[c].offending + 1;
+      push_tail_frame(cases[c]);
+
+      // Due pixels within the flush
+      wait (samples_sent >= target);
+      offending_time = last_sample_time - RX_LAUNCH + RX_PERIOD;
+      deadline       = offending_time + flush_bound;
+      while (required_pending > 0) begin
+        if ($realtime > deadline)
+          fail($sformatf("%s: %0d of its %0d due pixels not sent %0.1f ns after the offending sample",
+                         what, required_pending, due, flush_bound));
+        #(1.0);
+      end
+      $display("%s: pixels 0 to %0d sent, the last %0.1f ns after the offending sample (bound %0.1f ns)",
+               what, due - 1, last_pixel_time - offending_time, flush_bound);
+
+      // Nothing more while the link stays idle
+      wait_link_idle();
+      check_register(ADDR_STATUS, LINK_ERROR, ERROR_BITS, what);
+      spi_write(ADDR_STATUS, LINK_ERROR);
+    end
+
+    // A whole frame afterwards
+    push_probe_frame(probe_width, probe_height, PIXEL_REQUIRED, 1'b1, 8'd0, RANDOM_POWER, 1'b1);
+    drain("frame after the malformed frames", PROBE_DRAIN);
+    check_register(ADDR_STATUS, FRAME_DONE, EVENT_BITS, "frame after the malformed frames");
   endtask
 
   // ==========================================================================
@@ -1198,6 +1377,78 @@ module cfp_chip_tb;
     for (int i = 0; i < 3; i++) spi_cut_write(ADDR_HOLD, 16'h002A, $urandom_range(22, 1));
     check_register(ADDR_HOLD, 16'h0015, 16'hFFFF, what);
     drain(what, PROBE_DRAIN);
+  endtask
+
+  // ==========================================================================
+  // Soft reset against the transmit clock
+  // ==========================================================================
+
+  // Gapless 256 x 16 frames. Each round lets one frame leave whole while the
+  // next streams, then sets and clears the soft reset bit. The SPI write
+  // starts on a core_clk edge at a new phase of tx_clk in each round, so the
+  // reset reaches the core at a different point of the link cycle. The edge
+  // monitor of the transmit outputs makes the main check.
+  localparam int  EDGE_WIDTH   = 256;
+  localparam int  EDGE_HEIGHT  = 16;
+  localparam int  EDGE_ROUNDS  = 8;
+  localparam real EDGE_SETTLE  = 300.0;
+  localparam real EDGE_RESTART = 400.0;
+  localparam real FRAME_LIMIT  = 60000.0;
+
+  task automatic test_soft_reset_edges();
+    longint first_pixel;
+    real    phase;
+    real    started;
+    string  what;
+
+    context_name = "soft reset edges";
+    probe_width  = EDGE_WIDTH;
+    probe_height = EDGE_HEIGHT;
+    spi_write(ADDR_WIDTH, 16'(probe_width));
+    spi_write(ADDR_HEIGHT, 16'(probe_height));
+    spi_write(ADDR_TISSUE_THRESHOLD, {8'h00, PROBE_TISSUE});
+    tissue_in_force = PROBE_TISSUE;
+    load_probe_color();
+    spi_write(ADDR_STATUS, EVENT_BITS);
+
+    for (int k = 0; k < EDGE_ROUNDS; k++) begin
+      what = $sformatf("soft reset round %0d", k);
+      push_probe_frame(probe_width, probe_height, PIXEL_REQUIRED, 1'b1, 8'd0, RANDOM_POWER, 1'b1);
+      push_probe_frame(probe_width, probe_height, PIXEL_CUTTABLE, 1'b1, 8'd0, RANDOM_POWER, 1'b1);
+      wait_required_within(what, FRAME_LIMIT);
+      first_pixel = pixels_received;
+
+      // Core edge at the chosen phase; the phase moves by 0.29 ns a core cycle
+      phase = (k + 0.5) * RX_PERIOD / EDGE_ROUNDS;
+      do @(posedge core_clk);
+      while (since(tx_rise_time) < phase || since(tx_rise_time) >= phase + 0.3);
+      started = since(tx_rise_time);
+
+      // Samples keep coming until the reset has reached the pins, so that
+      // pixels still stream when it arrives
+      fork
+        spi_write(ADDR_CONTROL, control_in_force | SOFT_RESET);
+        begin
+          @(spi_edge23);
+          if ($realtime - last_pixel_time > 2.0 * RX_PERIOD)
+            fail($sformatf("%s: no pixel streams at edge 23 of the write", what));
+          #(EDGE_SETTLE);
+          if (tx_valid !== 1'b0)
+            fail($sformatf("%s: tx_valid is %b %0.0f ns after edge 23", what, tx_valid, EDGE_SETTLE));
+          purge_link();
+          cut_expected("soft reset");
+        end
+      join
+      $display("%s: SPI write from %0.2f ns into the tx_clk cycle, %0d pixels of the cut frame sent",
+               what, started, pixels_received - first_pixel);
+      soft_reset_leave();
+      #(EDGE_RESTART);
+    end
+
+    // The frame after the last soft reset, flushed at the end
+    push_probe_frame(probe_width, probe_height, PIXEL_REQUIRED, 1'b1, 8'd0, RANDOM_POWER, 1'b1);
+    drain("frame after the last soft reset", DRAIN_TIME);
+    check_register(ADDR_STATUS, 16'h0000, ERROR_BITS, "after the soft resets");
   endtask
 
   // ==========================================================================
@@ -1677,8 +1928,14 @@ module cfp_chip_tb;
     box_done         = 1'b0;
     box_first        = 0.0;
     box_last         = 0.0;
+    peak_start       = 0.0;
+    peak_end         = 0.0;
+    peak_found       = 1'b0;
     rx_rise_time     = 0.0;
     tx_rise_time     = 0.0;
+    off_edge_time    = 0.0;
+    off_edge_pending = 1'b0;
+    tx_word          = 27'h0;
     case_total       = -1;
     tissue_in_force  = 8'd255;
     control_in_force = 16'h0000;
@@ -1701,12 +1958,14 @@ module cfp_chip_tb;
     rgb_mask         = test_mode ? 24'hFFFFF0 : 24'hFFFFFF;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case (test_name)
-      "workload":  watchdog = 3.0e6;
-      "resets":    watchdog = 5.0e6;
-      "spi":       watchdog = 3.0e6;
-      "bist":      watchdog = 2.0e6;
-      "test_mode": watchdog = 2.0e5;
-      default:     watchdog = 2.0e6;
+      "workload":         watchdog = 3.0e6;
+      "resets":           watchdog = 5.0e6;
+      "spi":              watchdog = 3.0e6;
+      "bist":             watchdog = 2.0e6;
+      "test_mode":        watchdog = 2.0e5;
+      "flush_tail":       watchdog = 1.0e6;
+      "soft_reset_edges": watchdog = 1.0e6;
+      default:            watchdog = 2.0e6;
     endcase
     fork
       begin
@@ -1717,16 +1976,18 @@ module cfp_chip_tb;
 
     power_up();
     case (test_name)
-      "workload":  test_workload();
-      "resets":    test_resets();
-      "spi":       test_spi();
-      "bist":      test_bist();
-      "test_mode": test_test_mode();
+      "workload":         test_workload();
+      "resets":           test_resets();
+      "spi":              test_spi();
+      "bist":             test_bist();
+      "test_mode":        test_test_mode();
+      "flush_tail":       test_flush_tail();
+      "soft_reset_edges": test_soft_reset_edges();
       "errors": begin
         run_case(test_name);
         test_malformed();
       end
-      default:     run_case(test_name);
+      default:            run_case(test_name);
     endcase
 
     if (!failed) $display("BENCH PASS");
