@@ -168,6 +168,10 @@ reason = "the 10 pF board load lies above the pad's 2.1 pF Liberty limit but ins
 
 # VDD and VSS are fed at their block pins, which the pad stage puts on the bond
 # pads of the six VDD and six VSS pads, so no other feed point is listed.
+# The activity is taken over the workload run's peak window, its second frame
+# at link rate with persistence on, between the two figures that it prints.
 [power]
 workload = "test=workload"
 mode     = "func"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
