@@ -86,11 +86,12 @@ set_output_delay -clock spi_sclk -max 16.000 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min  0.000 [get_ports spi_miso]
 
 # spi_cs_n clears the transfer flops, whose edge 23 takes the write, so it is
-# timed against the rising edge of spi_sclk. The host lowers it at least 20 ns
-# before the first rising edge and raises it at least 20 ns after the last,
-# which the recovery, removal and hold checks of those flops hold to.
-set_input_delay -clock spi_sclk -max 20.000 [get_ports spi_cs_n]
-set_input_delay -clock spi_sclk -min 20.000 [get_ports spi_cs_n]
+# timed against spi_sclk with its hold check kept. The host raises it at least
+# 20 ns after the last rising edge, that is no earlier than the falling edge,
+# which the removal and hold checks of those flops hold to. The port's budget
+# of 16 ns then bounds its fall at 4 ns before the first rising edge.
+set_input_delay -clock spi_sclk -clock_fall -max 16.000 [get_ports spi_cs_n]
+set_input_delay -clock spi_sclk -clock_fall -min  0.000 [get_ports spi_cs_n]
 
 # ------------------------------------------------------------------------------
 # Asynchronous ports
