@@ -142,11 +142,11 @@ Paths                               Covers                                  Boun
 from ``rst_n``, ``scan_en``         chip reset, scan enable                 9.7 ns  an asynchronous clear and a static enable, against
                                                                                     which nothing outside is clocked
 to ``irq``                          interrupt output                        9.7 ns  read by the host as a level
-``rx_clk`` to ``core_clk``          input FIFO write pointer and words,     9.7 ns  pointers and resets through ``cfp_sync``, words
-                                    output FIFO read pointer, FIFO side             read only after their pointer has passed it
-                                    resets, soft reset of the link domain
-``core_clk`` to ``rx_clk``          output FIFO write pointer and words,    9.7 ns  through ``cfp_sync`` on the link clock
-                                    input FIFO read pointer, core ready,
+``rx_clk`` to ``core_clk``          input FIFO write pointer and words,     9.7 ns  pointers and the link domain's soft reset through
+                                    output FIFO read pointer, FIFO side             ``cfp_sync``, words read only after their pointer
+                                    resets, soft reset of the link domain           has passed it, resets through ``cfp_reset_sync``
+``core_clk`` to ``rx_clk``          output FIFO write pointer and words,    9.7 ns  through ``cfp_sync`` or ``cfp_reset_sync`` on the
+                                    input FIFO read pointer, core ready,            link clock
                                     soft reset, FIFO side resets
 ``spi_sclk`` to ``core_clk``        write and read request toggles, held    9.7 ns  toggles through ``cfp_sync``, address and data held
                                     address and data                                until the next request

@@ -500,7 +500,7 @@ Soft reset into the link domain         two-flop ``cfp_sync`` on the link clock,
                                         ``cfp_reset_sync``
 Soft reset into the core datapath       second two-flop ``cfp_sync`` on the core clock, fed from the first,
                                         ahead of the core datapath's ``cfp_reset_sync``
-Reset of one FIFO side into the other   two-flop ``cfp_sync`` on the clock of the side that takes it
+Reset of one FIFO side into the other   ``cfp_reset_sync`` of the side that takes it
 ======================================  ==========================================================
 
 Each crossing path is bounded by ``set_max_delay`` of at most 9.7 ns, one core

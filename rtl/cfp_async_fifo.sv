@@ -34,47 +34,23 @@ module cfp_async_fifo #(
   // ==========================================================================
 
   // A reset of either side clears the pointers of both. The FIFO then restarts
-  // empty on both sides, and no stale pointer crosses. Each side takes the
-  // other side's reset through a synchronizer on its own clock, so that its
-  // pointers and flags change only on its own clock edges.
-  logic read_reset_seen_n;
-  logic write_reset_seen_n;
-  logic write_request_n;
-  logic read_request_n;
+  // empty on both sides, and no stale pointer crosses.
+  logic either_rst_n;
   logic write_side_rst_n;
   logic read_side_rst_n;
 
-  cfp_sync #(
-    .WIDTH (1)
-  ) u_read_reset_sync (
-    .clk      (write_clk),
-    .rst_n    (write_rst_n),
-    .data_in  (read_rst_n),
-    .data_out (read_reset_seen_n)
-  );
-
-  cfp_sync #(
-    .WIDTH (1)
-  ) u_write_reset_sync (
-    .clk      (read_clk),
-    .rst_n    (read_rst_n),
-    .data_in  (write_rst_n),
-    .data_out (write_reset_seen_n)
-  );
-
-  assign write_request_n = write_rst_n & (read_reset_seen_n | test_mode);
-  assign read_request_n  = read_rst_n & (write_reset_seen_n | test_mode);
+  assign either_rst_n = write_rst_n & read_rst_n;
 
   cfp_reset_sync u_write_reset (
     .clk        (write_clk),
-    .rst_n      (write_request_n),
+    .rst_n      (either_rst_n),
     .test_mode  (test_mode),
     .sync_rst_n (write_side_rst_n)
   );
 
   cfp_reset_sync u_read_reset (
     .clk        (read_clk),
-    .rst_n      (read_request_n),
+    .rst_n      (either_rst_n),
     .test_mode  (test_mode),
     .sync_rst_n (read_side_rst_n)
   );

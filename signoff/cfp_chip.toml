@@ -128,10 +128,10 @@ to     = ["*u_core_soft_sync*"]
 reason = "the link domain's soft reset back into the core through cfp_sync, so that the core datapath enters it after the link domain"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["*u_core_reset*", "*u_link_reset*"]
-to     = ["*u_read_reset_sync*", "*u_write_reset_sync*"]
-reason = "each FIFO side's reset into the other side through cfp_sync, so that a side's pointers change only on its own clock edges"
+modes  = ["func"]
+reason = "each FIFO side's reset into the other side through cfp_reset_sync; the link side enters soft reset first, so the output FIFO's read side is already in reset when the core's reset reaches it"
 
 # FIFOs
 [[crossing]]

@@ -89,18 +89,9 @@ module cfp_async_fifo_tb;
     return word;
   endfunction
 
-  // Every unread word is lost when the read side enters reset. A side takes
-  // the other side's reset two of its own cycles late: the read side can
-  // still read words in that time, and the write side can write words that
-  // its own reset then drops.
-  always @(negedge dut.read_side_rst_n) begin
+  // Every unread word is lost when either side enters reset.
+  always @(negedge dut.either_rst_n) begin
     expected.delete();
-  end
-
-  always @(negedge dut.write_side_rst_n) begin
-    if (!dut.read_side_rst_n) begin
-      expected.delete();
-    end
   end
 
   // Writer
