@@ -188,6 +188,11 @@ puts [format "setup slack with scan_en low: %.3f ns" $worst]
 # session read 11,051 units of overflow against 368. The nets with marked
 # guides are therefore routed again incrementally with congestion allowed,
 # which saves their guides unmarked (flow/antenna_local.tcl).
+# The repair's own incremental route stopped on congestion in flow run 42
+# (GRT-0232 after 157 diodes, from 302 units of overflow), so congestion is
+# allowed there as in the routes above; the guides that it marks congested
+# are routed again below.
+grt::set_allow_congestion 1
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 global_connect
 check_placement -verbose
