@@ -114,8 +114,8 @@ Item                             Result                     Bar
 Bench runs                       11 of 11 pass              all
 Bench time, all runs             24.9 s of processor time   40 s
 Throughput (workload)            100.00 MS/s                at least 100.00
-Line coverage                    99.4% (927 of 933)         90%
-Branch coverage                  98.8% (322 of 326)         90%
+Line coverage                    99.4% (934 of 940)         90%
+Branch coverage                  98.8% (326 of 330)         90%
 Mutants, all modules             28 of 30 caught            26
 Mutants, control logic           16 of 20 caught            14
 Four-state reset run (Icarus)    pass                       no unknown output
