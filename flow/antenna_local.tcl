@@ -122,3 +122,83 @@ proc repair_antennas_locally {prefix} {
   }
   return [check_antennas -report_file $reports_dir/${prefix}_antenna.rpt]
 }
+
+# Diodes of the local antenna repair go beside their gates, in the holes
+# that it opens in the decap and fill within 8 um of the gates of the listed
+# nets. In the second round of flow run 34 one diode of six found no free
+# site there (DPL-0036 on ANTENNA_311), and so did one after the routing
+# stage's detailed route in flow run 43 (ANTENNA_190). When the repair stops
+# so, this pass's diodes are taken out again, the cells get back the
+# placement status that the repair changed, the holes widen to 40 um round
+# every gate of the listed nets, and the repair runs once more; a second
+# stop ends the stage.
+rename repair_antennas repair_antennas_once
+proc repair_antennas {args} {
+  global reports_dir
+  set block [ord::get_db_block]
+  set status_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set status_before [$inst getName] [$inst getPlacementStatus]
+  }
+  if {![catch {repair_antennas_once {*}$args} message]} {
+    return
+  }
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
+  set taken 0
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $status_before $name]} {
+      odb::dbInst_destroy $inst
+      incr taken
+    } elseif {[$inst getPlacementStatus] != [dict get $status_before $name]} {
+      $inst setPlacementStatus [dict get $status_before $name]
+      incr restored
+    }
+  }
+  set report $reports_dir/antenna_retry.rpt
+  set violations [check_antennas -report_file $report]
+  set window [expr {40 * [$block getDbUnitsPerMicron]}]
+  set holes {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^Net: (\S+)} $line -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      error "antenna report names an unknown net $name"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend holes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+                            [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+      }
+    }
+  }
+  close $file
+  if {[llength $holes] == 0} {
+    error "antenna repair stopped ($message) and $report lists no gate"
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match DECAP_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach hole $holes {
+      lassign $hole x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "antenna repair stopped ($message): $taken diodes taken out, $restored cells restored,\
+    $violations nets, $removed more decap and fill cells taken out within 40 um of [llength $holes] gates"
+  repair_antennas_once {*}$args
+}
