@@ -51,6 +51,9 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 39    ``38_rebuild.rst``           ECO             -0.336 ns   n/a        -0.07 ns   507       472    2.61 mm2
 40    ``40_rebuild.rst``           ECO third       +0.141 ns   n/a        -1.384 ns  n/a       0      n/a
 41    ``40_rebuild.rst``           ECO third       +0.141 ns   n/a        -1.384 ns  n/a       0      n/a
+42    ``42_layout.rst``            routing         -0.409 ns   n/a        n/a        302       n/a    n/a
+43    ``42_layout.rst``            routing         -0.296 ns   n/a        n/a        376       238    n/a
+45    ``42_layout.rst``            ECO             -0.336 ns   n/a        -0.07 ns   507       472    2.61 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -110,3 +113,9 @@ Runs 40 and 41 continue them at ebc1d49 and stopped at the ECO's third
 round, whose closure check missed; their WNS and hold are that session's
 extracted figures (both corners loaded), their DRC count its router's own.
 Both wrote the same results through the third round.
+Runs 42 and 43 are the layout of the mended RTL from empty build folders,
+both stopped in the routing stage; their WNS is the routing stage's at
+global route with scan_en held low, and run 43's DRC count its detailed
+router's own before the antenna repair that stopped it. Run 45 rebuilt
+ebc1d49 on an AMD EPYC host, with every result through routing equal to
+run 38's, so its figures are run 38's.

@@ -20,33 +20,55 @@ database) coloured by unit.
 
 ## Status
 
-The design is **not signed off**, and release 1.5 **cannot be rebuilt**.
-A `make signoff` from a clean checkout on another machine gave a layout
-that was not release 1.5's, whose core clock spread (0.794 ns at slow)
-and hold in shift (-0.118 ns at fast) failed. Its first differing result
-is the global placement, and runs 38 and 39 (`runs/38_rebuild.rst`)
-found two causes: the global placement stage sorted some clock gates by
-their database handles, whose text holds a memory address, and the global
-placer's result depends on its thread count and, on several threads, on
-the run. From 1c63474 the stage sorts by name and runs on one thread;
-synthesis keeps no source paths and the GDS no time stamps. Runs 38 and
-39, `make signoff` in two checkouts at different paths on 8 and 7 cores,
-wrote the same checksum for every stage result through routing
-(`runs/38_stage_hashes.txt`, from `make stage_hashes`), and CI compares its
-own build through scan stitching with them. The ECO's last rounds now
-check their result against closure targets with margin and stop with an
-error on a miss; the core clock levelling now works in passes, each
-judged on parasitics read again (trials in `runs/38_rebuild.rst`,
-section 5). Runs 40 and 41 (`runs/40_rebuild.rst`) ran the ECO stage at
-ebc1d49 in the same two checkouts: every result up to the third round's
-was the same in both (`runs/40_stage_hashes.txt`), and the third round's
-closure check stopped both, with hold at -1.384 ns and the core clock
-spread at 2.807 ns against targets of 0.05 and 0.50 ns. No release has
-been built by the repeatable flow, so a receiving team cannot rebuild any
-release; that, and closure from the new start, are open.
+The design is **not signed off**, and no release has been laid out from
+the current RTL.
 
-The figures below are release 1.5's, from run 36 at 359285a, as it was
-handed off; a rebuild today does not reproduce them. Flow run 36 is
+Since release 1.5 the RTL and constraints have changed in three places.
+The first two have bench runs that fail on the earlier RTL and pass now
+(`doc/verification.rst`).
+
+- After a pause the transmit link starts a line when the output FIFO holds
+  4 words or once its first word has waited 16 `tx_clk` cycles (dff2864).
+  Before, the sent part of a malformed frame that ended 1 to 3 pixels into
+  a line stayed in the FIFO until the next frame (run `flush_tail`).
+- The soft reset takes the link domain on a link clock edge, through a
+  two-flop synchronizer, and the core datapath about two core cycles after
+  it (3ccebf8, 47d668f). Before, it cleared the transmit outputs between
+  two `tx_clk` edges (run `soft_reset_edges`, and an edge monitor in every
+  run).
+- `spi_cs_n` is timed against `spi_sclk`, with its hold check kept, at the
+  documented 20 ns after the last rising edge (fbbade1).
+
+The power and IR checks now take their activity from the workload run's
+peak window (its second frame, at link rate with persistence on), not
+from the whole run (244a952). The synthesized netlist has 40,981 cells
+(signoff `size`, at ac654e7); the bench passes 11 of 11 runs, coverage
+and mutants pass with the six known survivors.
+
+Release 1.5 (flow run 36, below) is a layout of the earlier RTL and keeps
+its defects. Flow run 42 (`make signoff` from an empty build folder at
+6aeb088) stopped in the routing stage, where the antenna repair's own
+global route refused the congestion (GRT-0232); c8e8e78 allows it there.
+Flow run 43, `make signoff` from an empty build folder at c8e8e78 on 8
+pinned cores with 8 threads, is the layout of the current RTL; where it
+stood when these records were written is given in `runs/42_layout.rst`.
+Its results up to scan stitching are the ones CI compares with
+(`runs/43_stage_hashes.txt`), and `make ci` in a second checkout on 7
+cores gave the same 12.
+
+The repeatable flow (from 1c63474) gives the same stage results in two
+checkouts through the ECO's third round (runs 38 to 41, on an Intel Xeon
+host). On this session's AMD EPYC host, ebc1d49 rebuilt the same 12
+results as run 38 through scan stitching (`runs/42_layout.rst`). The
+third round's closure check stopped runs 40 and 41 (hold -1.384 ns, core
+clock spread 2.807 ns); its levelling now lifts only onto a tree buffer
+within 300 um and undoes a pass that widens the spread (c9a3cb8), which
+has not yet run on the chip. No release has been built by the repeatable
+flow, so a receiving team cannot rebuild any release.
+
+The figures below are release 1.5's, from run 36 at 359285a, a layout of
+the RTL before the changes above; a rebuild today does not reproduce them.
+Flow run 36 is
 `make signoff` from an empty build folder in a fresh clone (stages from commit 359285a, the sign-off command's pending list
 from cd84ac4, which changes nothing that a stage reads; 8 threads). Every
 stage ran from its stamp, none brought forward by hand. Its verdict was
