@@ -66,6 +66,10 @@ within 300 um and undoes a pass that widens the spread (c9a3cb8), which
 has not yet run on the chip. No release has been built by the repeatable
 flow, so a receiving team cannot rebuild any release.
 
+The mended RTL needs a new layout, not a change on release 1.5's: no
+earlier ECO script or metal-change patch exists outside the flow's own ECO
+stage (`flow/eco.tcl`), which every layout runs.
+
 The figures below are release 1.5's, from run 36 at 359285a, a layout of
 the RTL before the changes above; a rebuild today does not reproduce them.
 Flow run 36 is
@@ -187,10 +191,14 @@ ba90d6c. Its open items are listed in `runs/22_release.rst`:
 
 The table gives flow run 36's figures (`make signoff` from an empty build
 folder, stages at 359285a, sign-off at cd84ac4; run 37's are the same).
+They belong to release 1.5, a layout of the RTL before the changes under
+Status; the rows that the current RTL has measured give its figure as
+well. Power and IR were judged over the whole workload run then; sign-off
+now judges the peak window, which has no figure yet.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Cells (planned size) | 40,931, the frozen netlist (locked ceiling 62,000) | 40,931 synthesized, pads and macros included | signoff `size` |
+| Cells (planned size) | 40,931, the frozen netlist (locked ceiling 62,000) | 40,931 synthesized, pads and macros included (current RTL: 40,981, at ac654e7) | signoff `size` |
 | Die area | at most 8,226,000 um2 | 8,225,424 um2 (2,868 um die, 2,147.04 um core) | signoff `goals` |
 | Macros, pads | 9 at 3 taps, 91 | 9, 91 | flow run 36 |
 | Throughput | at least 100 MS/s | 100.00 MS/s | bench run `workload` |
@@ -204,8 +212,8 @@ folder, stages at 359285a, sign-off at cd84ac4; run 37's are the same).
 | Core clock insertion / skew | 3.5 ns / 0.6 ns | 3.18 / 0.540 ns slow, 2.14 / 0.426 ns typical, 1.54 / 0.341 ns fast | `flow/checks/clock_tree.py` |
 | Clock-pin slew, typical | 150 ps | 94 ps | signoff `clocks` |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | signoff `electrical` |
-| Power at the workload | estimated 100 to 150 mW | 80.4 mW (typical, activity of run `workload`) | signoff `power` |
-| Static IR drop, VDD / VSS | 1.6% (2% at 1.25 times the power) | 0.22% / 0.93% (pictures `runs/ir_vdd.png`, `runs/ir_vss.png`) | signoff `ir` |
+| Power at the workload | estimated 100 to 150 mW | 80.4 mW (typical, the whole run `workload` averaged, not its peak); peak window: open | signoff `power` |
+| Static IR drop, VDD / VSS | 1.6% (2% at 1.25 times the power) | 0.22% / 0.93% at that average (pictures `runs/ir_vdd.png`, `runs/ir_vss.png`); peak window: open | signoff `ir` |
 | Decap share of free sites | 60% | 80.9% | `flow/checks/decap.py` |
 | Spare cells | 2%, every flop within 200 um | 2.58%, farthest flop 123.9 um | `flow/checks/spares.py` |
 | Interface registers at their macros | within 50 um of the pin edge | 938 of 938 | `flow/check_floorplan.py` |
@@ -220,11 +228,20 @@ folder, stages at 359285a, sign-off at cd84ac4; run 37's are the same).
 
 ## Open items and what limits them
 
+- **No layout of the current RTL.** Runs 42 and 43 stopped in the
+  routing stage (GRT-0232, then DPL-0036, both mended); run 44 was still
+  running when these records were written (`runs/42_layout.rst`). Sign-off
+  of the mended transmit link, soft reset and `spi_cs_n` timing, and power
+  and IR at the peak window, wait for it.
 - **No rebuildable release.** Release 1.5's layout came from a global
-  placement that no run repeats; the repeatable flow (from 1c63474) has
-  not yet completed `make signoff`: runs 40 and 41 stopped at the ECO's
-  third round, on its closure check. Until it does, the base of a metal
-  revision is missing.
+  placement that no run repeats, and it carries the defects mended since;
+  the repeatable flow (from 1c63474) has not yet completed `make signoff`:
+  runs 40 and 41 stopped at the ECO's third round, on its closure check.
+  Until it does, the base of a metal revision is missing. The flow does not
+  depend on the processor kind through the ECO's first session (run 45).
+- **ECO run time.** The ECO's functional rounds took 1.5 to 2 hours each in
+  runs 40 and 41, mostly three full detailed routes per round, so that
+  `make signoff` from an empty folder takes about 7 to 8 hours.
 - **Closure from another start.** From the repeatable flow's start the
   third round's levelling reached 0.845 ns after its first pass and 0.901
   ns after its second, which it kept; once routed and extracted, the core
@@ -233,8 +250,16 @@ folder, stages at 359285a, sign-off at cd84ac4; run 37's are the same).
   whose clock gate (`sg13g2_slgcp_1`) drives a routed net of 0.33 pF at a
   2.1 ns slew: the levelling lifted leaf buffers 400 to 660 um away onto
   that weak gate's output, and its estimate before routing did not show
-  the delay. The levelling also has no step that undoes a pass which
-  widens the spread.
+  the delay. From c9a3cb8 a lift needs a tree buffer within 300 um as its
+  new driver, and a pass that widens the spread is undone; no run has
+  reached the third round with it.
+- **Core side of the soft reset.** The input FIFO's read side and the
+  output FIFO's write side take the link domain's soft reset
+  asynchronously to `core_clk`, about two core cycles before the core
+  datapath's own reset; the transmit side is not affected. Synchronized
+  side resets (3ccebf8) failed the resets run on the RTL as Yosys reads it
+  from a random start, for a cause not found, and were taken back
+  (47d668f).
 - **Routing, top_layer ('tool:' row).** The routing check counts the 71
   bond-pad ports on TopMetal2 as signals above Metal5; the pad ring needs
   them there. `flow/checks/signal_layers.py` stands in and passes.
@@ -316,7 +341,7 @@ sign-off command and own checks
 make eco              # the ECO stage alone, on the routed database
 make handoff          # hand-off views from the final database into build/handoff, read back
 make stage_hashes     # each stage result's checksum, host and tools into build/stage_hashes.txt;
-                      # REFERENCE=runs/38_stage_hashes.txt compares with a run record
+                      # REFERENCE=runs/43_stage_hashes.txt compares with a run record
 make image            # placed layout picture (cell density)
 make image_units      # placed layout picture coloured by unit
 make image_routed     # routed layout picture
