@@ -53,6 +53,7 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 41    ``40_rebuild.rst``           ECO third       +0.141 ns   n/a        -1.384 ns  n/a       0      n/a
 42    ``42_layout.rst``            routing         -0.409 ns   n/a        n/a        302       n/a    n/a
 43    ``42_layout.rst``            routing         -0.296 ns   n/a        n/a        376       238    n/a
+44    ``42_layout.rst``            ECO func        +0.02 ns    n/a        +0.05 ns   n/a       0      2.61 mm2
 45    ``42_layout.rst``            ECO             -0.336 ns   n/a        -0.07 ns   507       472    2.61 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
@@ -116,6 +117,10 @@ Both wrote the same results through the third round.
 Runs 42 and 43 are the layout of the mended RTL from empty build folders,
 both stopped in the routing stage; their WNS is the routing stage's at
 global route with scan_en held low, and run 43's DRC count its detailed
-router's own before the antenna repair that stopped it. Run 45 rebuilt
+router's own before the antenna repair that stopped it. Run 44 continued
+run 43 and crashed in the ECO's first functional round, in the antenna
+repair after its detailed route; its WNS and hold are that round's after
+its repair, on unchanged nets, and its DRC count that route's. Run 45 rebuilt
 ebc1d49 on an AMD EPYC host, with every result through routing equal to
-run 38's, so its figures are run 38's.
+run 38's and through the first functional round equal to run 40's, so its
+figures are run 38's.

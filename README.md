@@ -50,16 +50,19 @@ its defects. Flow run 42 (`make signoff` from an empty build folder at
 6aeb088) stopped in the routing stage, where the antenna repair's own
 global route refused the congestion (GRT-0232); c8e8e78 allows it there.
 Flow run 43, `make signoff` from an empty build folder at c8e8e78 on 8
-pinned cores with 8 threads, is the layout of the current RTL; where it
-stood when these records were written is given in `runs/42_layout.rst`.
+pinned cores with 8 threads, stopped in the routing stage on a diode with
+no site (DPL-0036), and run 44 continued it at 15f499a, which retries that
+repair; run 44 crashed in the ECO's first functional round
+(`runs/42_layout.rst`).
 Its results up to scan stitching are the ones CI compares with
 (`runs/43_stage_hashes.txt`), and `make ci` in a second checkout on 7
 cores gave the same 12.
 
 The repeatable flow (from 1c63474) gives the same stage results in two
 checkouts through the ECO's third round (runs 38 to 41, on an Intel Xeon
-host). On this session's AMD EPYC host, ebc1d49 rebuilt the same 12
-results as run 38 through scan stitching (`runs/42_layout.rst`). The
+host). On an AMD EPYC host, ebc1d49 rebuilt the same 18 results as runs
+38 and 40, from the netlist through the ECO's first functional round
+(run 45, `runs/42_layout.rst`). The
 third round's closure check stopped runs 40 and 41 (hold -1.384 ns, core
 clock spread 2.807 ns); its levelling now lifts only onto a tree buffer
 within 300 um and undoes a pass that widens the spread (c9a3cb8), which
@@ -229,8 +232,11 @@ now judges the peak window, which has no figure yet.
 ## Open items and what limits them
 
 - **No layout of the current RTL.** Runs 42 and 43 stopped in the
-  routing stage (GRT-0232, then DPL-0036, both mended); run 44 was still
-  running when these records were written (`runs/42_layout.rst`). Sign-off
+  routing stage (GRT-0232, then DPL-0036, both mended). Run 44 passed the
+  routing stage and the ECO's shift session, and then crashed in the
+  tool (segmentation fault in `repair_antennas`, diode placement) in the
+  local antenna repair after the first functional round's detailed route,
+  for a cause not yet found (`runs/42_layout.rst`). Sign-off
   of the mended transmit link, soft reset and `spi_cs_n` timing, and power
   and IR at the peak window, wait for it.
 - **No rebuildable release.** Release 1.5's layout came from a global
@@ -238,7 +244,8 @@ now judges the peak window, which has no figure yet.
   the repeatable flow (from 1c63474) has not yet completed `make signoff`:
   runs 40 and 41 stopped at the ECO's third round, on its closure check.
   Until it does, the base of a metal revision is missing. The flow does not
-  depend on the processor kind through the ECO's first session (run 45).
+  depend on the processor kind through the ECO's first functional round
+  (run 45).
 - **ECO run time.** The ECO's functional rounds took 1.5 to 2 hours each in
   runs 40 and 41, mostly three full detailed routes per round, so that
   `make signoff` from an empty folder takes about 7 to 8 hours.
