@@ -122,5 +122,5 @@ run 43 and crashed in the ECO's first functional round, in the antenna
 repair after its detailed route; its WNS and hold are that round's after
 its repair, on unchanged nets, and its DRC count that route's. Run 45 rebuilt
 ebc1d49 on an AMD EPYC host, with every result through routing equal to
-run 38's and through the first functional round equal to run 40's, so its
+run 38's and through the second functional round equal to run 40's, so its
 figures are run 38's.

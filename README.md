@@ -60,8 +60,8 @@ cores gave the same 12.
 
 The repeatable flow (from 1c63474) gives the same stage results in two
 checkouts through the ECO's third round (runs 38 to 41, on an Intel Xeon
-host). On an AMD EPYC host, ebc1d49 rebuilt the same 18 results as runs
-38 and 40, from the netlist through the ECO's first functional round
+host). On an AMD EPYC host, ebc1d49 rebuilt the same 19 results as runs
+38 and 40, from the netlist through the ECO's second functional round
 (run 45, `runs/42_layout.rst`). The
 third round's closure check stopped runs 40 and 41 (hold -1.384 ns, core
 clock spread 2.807 ns); its levelling now lifts only onto a tree buffer
@@ -244,7 +244,7 @@ now judges the peak window, which has no figure yet.
   the repeatable flow (from 1c63474) has not yet completed `make signoff`:
   runs 40 and 41 stopped at the ECO's third round, on its closure check.
   Until it does, the base of a metal revision is missing. The flow does not
-  depend on the processor kind through the ECO's first functional round
+  depend on the processor kind through the ECO's second functional round
   (run 45).
 - **ECO run time.** The ECO's functional rounds took 1.5 to 2 hours each in
   runs 40 and 41, mostly three full detailed routes per round, so that
