@@ -109,6 +109,59 @@ puts "ECO in $mode mode on $eco_source($mode) with [file tail $::env(SDC_FILE)]"
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# The antenna repair names its diodes ANTENNA_<n>. Once in each session it
+# sets its counter to the first free number from 1 and counts on from
+# there without looking again; a later number already in use then yields no
+# cell, and the repair fails on it. In flow run 44 the routing stage's
+# DPL-0036 retry (flow/antenna_local.tcl) took out its pass's 36 diodes
+# (ANTENNA_165 to ANTENNA_200) and placed new ones from ANTENNA_201 up; the
+# first functional session then started its count at 165, needed more than
+# 36 diodes for 34 nets, and ended with signal 11 in diode placement
+# (grt::RepairAntennas::setDiodeLoc, dbInst::getBBox). Each session therefore
+# numbers the diodes that it reads from 1 without a gap, in the order of
+# their numbers, before anything else. Within one session the counter only
+# rises, so the retry's own gaps do no harm until the next session, and the
+# routing stage starts with no diodes.
+proc renumber_diodes {} {
+  set block [ord::get_db_block]
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      lappend diodes [list $number $inst]
+    }
+  }
+  set diodes [lsort -integer -index 0 $diodes]
+  set renamed 0
+  set index 0
+  foreach entry $diodes {
+    incr index
+    lassign $entry number inst
+    if {$number != $index} {
+      if {![$inst rename ANTENNA_RENUMBER_$index]} {
+        error "diode ANTENNA_$number could not be renamed"
+      }
+      incr renamed
+    }
+  }
+  set index 0
+  foreach entry $diodes {
+    incr index
+    set inst [lindex $entry 1]
+    if {[string match ANTENNA_RENUMBER_* [$inst getName]]} {
+      if {![$inst rename ANTENNA_$index]} {
+        error "diode [$inst getName] could not be renamed ANTENNA_$index"
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ANTENNA_RENUMBER_* [$inst getName]]} {
+      error "diode [$inst getName] kept its temporary name"
+    }
+  }
+  puts "antenna diodes: [llength $diodes], $renamed renumbered to close the gaps"
+}
+renumber_diodes
 set_propagated_clock [all_clocks]
 
 # Repair uses no buffer of the smallest size. A round sizes and places its
