@@ -1468,9 +1468,10 @@ if {$repairs} {
     set lifted 0
     set spares_moved 0
     set delayed 0
+    set moved_gates 0
     for {set pass 1} {$pass <= $level_passes} {incr pass} {
-      set changes_before [expr {$bypassed + $lifted + $delayed + $spares_moved}]
-      set counts_before [list $bypassed $lifted $spares_moved $delayed]
+      set changes_before [expr {$bypassed + $moved_gates + $lifted + $delayed + $spares_moved}]
+      set counts_before [list $bypassed $moved_gates $lifted $spares_moved $delayed]
       odb::dbDatabase_beginEco $block
       lassign [spread_of $sinks] lo hi
       # Late gates
@@ -1595,6 +1596,162 @@ if {$repairs} {
           }
         }
       }
+
+      # Late gates, moved: a clock gate whose registers come late takes its
+      # clock from an earlier net of the ungated core clock tree instead (a
+      # net below a tap or a gate feed, reached through buffers alone),
+      # within the lift's 300 um of a tree buffer and with room under the
+      # fanout limit. Of the nets that arrive early enough to bring the
+      # gate's latest register within the spread without taking its
+      # earliest below the spread's start, the latest is taken; where none
+      # does, the earliest that keeps that start. The gate's enable and its
+      # registers' inputs must keep a setup margin of the move and 0.1 ns
+      # more. On the second round's database of flow run 40 (trial lv1 of
+      # flow run 46) the persistence write and s15 gates took their clock
+      # from a reach buffer at the end of a 0.39 pF net, 0.54 ns after its
+      # driver, 380 um from the gate tree, and their registers stood at the
+      # late end (3.40 to 3.58 ns at slow against a start of 2.64 ns); no
+      # lift reached them, since the nets above lay over 300 um away.
+      proc ungated_core_nets {} {
+        set block [ord::get_db_block]
+        set nets {}
+        set frontier {}
+        foreach inst [$block getInsts] {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net != "NULL" && [$iterm isOutputSignal] &&
+                [regexp {^core_clock_(tap|gates)_[0-9]+$} [$net getName]]} {
+              lappend frontier $net
+            }
+          }
+        }
+        set seen [dict create]
+        while {[llength $frontier] > 0} {
+          set net [lindex $frontier 0]
+          set frontier [lrange $frontier 1 end]
+          if {[dict exists $seen [$net getName]]} {
+            continue
+          }
+          dict set seen [$net getName] 1
+          lappend nets $net
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] &&
+                [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+              set out [[[$iterm getInst] findITerm X] getNet]
+              if {$out != "NULL"} {
+                lappend frontier $out
+              }
+            }
+          }
+        }
+        return $nets
+      }
+      set feed_nets [ungated_core_nets]
+      # The latest gate chooses first, and a net takes one moved gate in a
+      # pass, since each brings a wire of up to 300 um that the estimate
+      # before routing does not read.
+      set by_late {}
+      foreach gate $gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        if {$gated == "NULL"} {
+          continue
+        }
+        set all_pins [core_all [clock_pins_below $gated]]
+        if {[llength $all_pins] == 0} {
+          continue
+        }
+        lappend by_late [list [tcl::mathfunc::max {*}[arrivals_of $all_pins]] [$gate getName] $gate]
+      }
+      set taken_nets [dict create]
+      foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $by_late]] {
+        set gate [lindex $entry 2]
+        set gated [[$gate findITerm GCLK] getNet]
+        set clock_pin [$gate findITerm CLK]
+        set current [$clock_pin getNet]
+        if {$gated == "NULL" || $current == "NULL"} {
+          continue
+        }
+        set pins [core_only [clock_pins_below $gated]]
+        set all_pins [core_all [clock_pins_below $gated]]
+        if {[llength $all_pins] == 0} {
+          continue
+        }
+        set values [arrivals_of $all_pins]
+        set early [tcl::mathfunc::min {*}$values]
+        set late  [tcl::mathfunc::max {*}$values]
+        if {$late <= $lo + $level_spread} {
+          continue
+        }
+        set need [expr {$late - ($lo + $level_spread)}]
+        set room [expr {$early - $lo}]
+        set gate_name [$gate getName]
+        set now [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+        set best {}
+        set best_move 0
+        foreach net $feed_nets {
+          if {[$net getId] == [$current getId] || [input_loads $net] >= $max_fanout ||
+              [dict exists $taken_nets [$net getName]]} {
+            continue
+          }
+          set driver [driver_of $net]
+          if {$driver == "NULL" || [lift_refusal $net $gate] != ""} {
+            continue
+          }
+          set move [expr {$now - [get_property [get_pins "[[$driver getInst] getName]/X"] arrival_max_rise]}]
+          if {$move < 0.05 || $move > $room} {
+            continue
+          }
+          if {$best == {} ||
+              ($move >= $need && ($best_move < $need || $move < $best_move)) ||
+              ($move < $need && $best_move < $need && $move > $best_move)} {
+            set best $net
+            set best_move $move
+          }
+        }
+        if {$best == {}} {
+          puts [format "gate %s: registers late at %.3f ns, but no earlier ungated net lies within reach, left" $gate_name $late]
+          continue
+        }
+        set enable [get_property [get_pins $gate_name/GATE] slack_max]
+        set margin [data_slack $pins]
+        if {$enable < $best_move + 0.1 || $margin < $best_move + 0.1} {
+          puts [format "gate %s: registers late at %.3f ns, but a move of %.3f ns leaves %.3f ns at its enable and %.3f ns at its registers, left" \
+            $gate_name $late $best_move [expr {$enable - $best_move}] [expr {$margin - $best_move}]]
+          continue
+        }
+        # The move loads the new net with one more pin: it stands only where
+        # the latest of that net's own registers comes no later than before,
+        # or stays within the spread's aim.
+        set existing [core_all [clock_pins_below $best]]
+        set before_move [expr {[llength $existing] ? [tcl::mathfunc::max {*}[arrivals_of $existing]] : 0}]
+        $clock_pin disconnect
+        $clock_pin connect $best
+        set after_move [expr {[llength $existing] ? [tcl::mathfunc::max {*}[arrivals_of $existing]] : 0}]
+        if {$after_move > $before_move + 0.002 && $after_move > $lo + $level_spread} {
+          $clock_pin disconnect
+          $clock_pin connect $current
+          puts [format "gate %s: registers late at %.3f ns, but a move onto %s takes the latest below it from %.3f to %.3f ns, undone" \
+            $gate_name $late [$best getName] $before_move $after_move]
+          continue
+        }
+        set feeder [driver_of $current]
+        if {[input_loads $current] == 0 && $feeder != "NULL" &&
+            [string match sg13g2_buf* [[[$feeder getInst] getMaster] getName]]} {
+          set feeder [$feeder getInst]
+          [$feeder findITerm A] disconnect
+          [$feeder findITerm X] disconnect
+          odb::dbInst_destroy $feeder
+          odb::dbNet_destroy $current
+        }
+        dict set taken_nets [$best getName] 1
+        set values [arrivals_of $all_pins]
+        puts [format "gate %s: registers %.3f to %.3f ns, clock moved onto %s (%.3f ns earlier), now %.3f to %.3f ns" \
+          $gate_name $early $late [$best getName] $best_move \
+          [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        incr moved_gates
+      }
+      lassign [spread_of $sinks] lo hi
+      puts [format "core clock after the moved gates: %.3f to %.3f ns, %d gates moved" $lo $hi $moved_gates]
 
       # Late leaves: a leaf whose registers come late and that has no delay
       # buffer above it to lose moves up one level, onto the input net of
@@ -1880,7 +2037,7 @@ if {$repairs} {
       estimate_parasitics -placement
       extract 5_2_eco_${mode}_level_$pass.odb
       lassign [spread_with_spares $sinks] all_lo all_hi
-      set changes [expr {$bypassed + $lifted + $delayed + $spares_moved - $changes_before}]
+      set changes [expr {$bypassed + $moved_gates + $lifted + $delayed + $spares_moved - $changes_before}]
       puts [format "levelling pass %d: %d changes, core clock %.3f to %.3f ns with the spare flops (%.3f ns)" \
         $pass $changes $all_lo $all_hi [expr {$all_hi - $all_lo}]]
       # A pass that widens the spread is undone, and one that does not
@@ -1888,7 +2045,7 @@ if {$repairs} {
       # the estimate from 0.845 to 0.901 ns and was kept.
       if {$all_hi - $all_lo > $last_spread + 0.005} {
         odb::dbDatabase_undoEco $block
-        lassign $counts_before bypassed lifted spares_moved delayed
+        lassign $counts_before bypassed moved_gates lifted spares_moved delayed
         puts "nets without wires after undoing levelling pass $pass: [drop_changed_wires]"
         save_design 5_2_eco_${mode}_level_${pass}_undone.odb
         estimate_parasitics -placement
@@ -1919,7 +2076,7 @@ if {$repairs} {
     }
     puts [format "core clock after levelling: %.3f to %.3f ns without spares, %.3f to %.3f ns with them; %d spare clusters moved" \
       $lo $hi [tcl::mathfunc::min $lo {*}$spare_arrivals] [tcl::mathfunc::max $hi {*}$spare_arrivals] $spares_moved]
-    set levelled [expr {$bypassed + $lifted + $delayed + $spares_moved}]
+    set levelled [expr {$bypassed + $moved_gates + $lifted + $delayed + $spares_moved}]
   }
   global_connect
   settle
