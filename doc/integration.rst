@@ -338,6 +338,32 @@ Note that the 10 pF load lies above the output pads' Liberty limit. The
 timing of the outputs is taken from the pads' delay tables, which cover it.
 Traces that load an output beyond 15 pF are outside the timed range.
 
+Edge rates at the pins. The output transitions at 10 pF below are read from
+the kit's Liberty tables of ``sg13g2_IOPadOut16mA`` (linear between the 9 and
+12 pF entries, at an input transition of 0.33 ns). They are table estimates
+of the pad model, with the thresholds that the Liberty files define, not
+measured or simulated at the board.
+
+======  ============  ============
+Corner  Rise at pin   Fall at pin
+======  ============  ============
+slow    3.75 ns       3.55 ns
+typ     2.45 ns       2.27 ns
+fast    1.73 ns       1.61 ns
+======  ============  ============
+
+Simultaneous switching. The die has 30 outputs of 16 mA each and one
+``IOVDD`` and one ``IOVSS`` pad on each side (section 2.2). The east side
+carries 20 of them (``tx_clk``, ``tx_valid``, ``tx_sol``, ``tx_sof`` and
+``tx_rgb[23:8]``), with the side's ``IOVSS`` (pad 52) and ``IOVDD`` (pad 61)
+between them; ``tx_rgb[7:0]`` lie on the north side. All 27 transmit
+outputs other than ``tx_clk`` can change at the same ``tx_clk`` edge.
+Simultaneous switching noise on the I/O supplies has not been analysed: the
+installed kit gives no package or pad-ring supply model for it. The
+receiving team should check ground bounce on the transmit bus with the
+package model, and may need extra I/O supply pads on the east side or
+slower board edges.
+
 2.6 Link timing at the pins
 ---------------------------
 
