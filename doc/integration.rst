@@ -272,10 +272,25 @@ four frames of 256 by 48 samples, each a full color box, at link rate with
 persistence on and random velocity and power, and reloads the color map
 during the third frame (Dibber-CFP verification, section 2). The sign-off
 power and static IR checks take their activity from the peak window of that
-run (the gapless frames at link rate with persistence on). Their figures at
-that window are open.
+run (the gapless frames at link rate with persistence on), which the run
+marks with ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` (436.2 to
+556.2 us).
 
-The figures below come from flow run 30. Its power check took the activity
+At that window, on the layout of flow run 46 (the current RTL, a database
+that missed the ECO's closure targets and is not a release), the power
+check gives 162.2 mW at the typical corner. Grouped by cell name from the
+check's instance table: pad cells 77.1 mW, SRAM macros 24.0 mW, flip-flops
+and latches 19.5 mW, other cells (the clock tree among them) 41.5 mW. The
+core cells and macros thus take 85.0 mW, about 71 mA from VDD. The static
+drop at that power is 6.82 mV (0.57%) on VDD and 12.3 mV (1.03%) on VSS,
+within 1.6% on both rails, and so within 2% at 1.25 times the power. The
+activity comes from a simulation without cell delays, so glitch power is
+not included.
+
+The figures below are the earlier ones, from flow run 30 (release 1.5's
+RTL).
+
+Flow run 30's power check took the activity
 of every pin over the whole workload run (161,586 pins, all annotated), with
 ``core_clk`` at 9.708 ns, ``rx_clk`` at 10 ns and ``spi_sclk`` at 40 ns, and
 its figures are therefore the whole run's average, not the peak. The results
@@ -313,7 +328,7 @@ VSS    10.85 mV (0.90%)  13.56 mV (1.13%)   ``u_core/u_filter/u_atan2/hold15116`
 =====  ================  =================  ===========================================  =================
 
 Both rails stay under 1.6% at the whole run's average power and under 2% at
-1.25 times that power. The drop at the peak window's power is open. On VSS
+1.25 times that power. On VSS
 the worst node lies on the Metal1 row at y = 2030 um, at the west end of the
 channel under the top frame-store row, where flow run 22 had its worst drop
 as well. The pictures are drawn by ``flow/ir_map.py`` from the voltage tables
