@@ -204,5 +204,7 @@ TISSUE_THRESHOLD            a request while the held        core cycle of edge 2
   interface document allows.
 - The soft reset reaches the core datapath two core cycles after the link
   domain. The pins show only the link domain's entry.
-- Gate-level runs of the bench on the synthesized and final netlists have not
-  been made in this state of the design.
+- The gate-level runs of the bench (sign-off's ``gatesim``, 22 of 22 items)
+  passed on the synthesized netlist and on the final netlist of flow run 46,
+  a layout that missed the ECO's closure targets. No gate-level run has yet
+  read a closed layout of the current RTL, and none runs with cell delays.
