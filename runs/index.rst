@@ -55,6 +55,8 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 43    ``42_layout.rst``            routing         -0.296 ns   n/a        n/a        376       238    n/a
 44    ``42_layout.rst``            ECO func        +0.02 ns    n/a        +0.05 ns   n/a       0      2.61 mm2
 45    ``42_layout.rst``            ECO             -0.336 ns   n/a        -0.07 ns   507       472    2.61 mm2
+46    ``46_layout.rst``            ECO third       +0.110 ns   n/a        +0.032 ns  n/a       0      2.62 mm2
+47    ``46_layout.rst``            ECO third       +0.110 ns   n/a        +0.032 ns  n/a       0      2.62 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -124,3 +126,10 @@ its repair, on unchanged nets, and its DRC count that route's. Run 45 rebuilt
 ebc1d49 on an AMD EPYC host, with every result through routing equal to
 run 38's and through the second functional round equal to run 40's, so its
 figures are run 38's.
+Run 46 continued run 44's routing stage through the ECO; its third round
+missed its closure check (core clock spread and hold), and its WNS and
+hold are that session's extracted figures (both corners loaded), its DRC
+count that session's router's own. Its scan session, finish stage and
+sign-off then ran by hand on the missed database, for figures only. Run 47
+is the same layout from an empty build folder, with the same results and the
+same stop.

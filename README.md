@@ -46,32 +46,43 @@ from the whole run (244a952). The synthesized netlist has 40,981 cells
 and mutants pass with the six known survivors.
 
 Release 1.5 (flow run 36, below) is a layout of the earlier RTL and keeps
-its defects. Flow run 42 (`make signoff` from an empty build folder at
-6aeb088) stopped in the routing stage, where the antenna repair's own
-global route refused the congestion (GRT-0232); c8e8e78 allows it there.
-Flow run 43, `make signoff` from an empty build folder at c8e8e78 on 8
-pinned cores with 8 threads, stopped in the routing stage on a diode with
-no site (DPL-0036), and run 44 continued it at 15f499a, which retries that
-repair; run 44 crashed in the ECO's first functional round
-(`runs/42_layout.rst`).
-Its results up to scan stitching are the ones CI compares with
-(`runs/43_stage_hashes.txt`), and `make ci` in a second checkout on 7
-cores gave the same 12.
+its defects. The layout of the current RTL reaches the ECO's third
+functional round, whose closure check stops it (`runs/46_layout.rst`):
 
-The repeatable flow (from 1c63474) gives the same stage results in two
-checkouts through the ECO's third round (runs 38 to 41, on an Intel Xeon
-host). On an AMD EPYC host, ebc1d49 rebuilt the same 19 results as runs
-38 and 40, from the netlist through the ECO's second functional round
-(run 45, `runs/42_layout.rst`). The
-third round's closure check stopped runs 40 and 41 (hold -1.384 ns, core
-clock spread 2.807 ns); its levelling now lifts only onto a tree buffer
-within 300 um and undoes a pass that widens the spread (c9a3cb8), which
-has not yet run on the chip. No release has been built by the repeatable
-flow, so a receiving team cannot rebuild any release.
+- Runs 42 and 43 stopped in the routing stage (GRT-0232 and DPL-0036,
+  mended by c8e8e78 and 15f499a). Run 44's first functional ECO round then
+  crashed in the antenna repair: the repair names its diodes from the
+  first free number once per session, and the routing stage's diode retry
+  had left a gap in the numbering. Each ECO session now numbers the diodes
+  from 1 without a gap first (a7fbc51), and run 46 passed that round.
+- The third round's levelling now also moves a late clock gate onto an
+  earlier net of the ungated core tree (4dd8b8f). On the current RTL the
+  core clock then came out at 2.498 to 3.224 ns at slow once routed and
+  extracted (0.726 ns against the closure target of 0.5 ns and the limit
+  of 0.6 ns), with hold +0.032 ns (target 0.05 ns); the estimate before
+  routing had read 0.576 ns. The check stopped the stage (run 46, and run
+  47 through `make`).
+- For figures only, run 46's scan session, finish stage and `make signoff`
+  then ran by hand on that missed database. The sign-off command's
+  verdict: SIGNOFF FAIL, 27 checks passed, slack failed on one endpoint
+  (hold in scan shift at the fast corner, -0.083 ns, from `rx_velocity[2]`
+  to a persistence register's scan data pin, which the scan session left
+  with RSZ-0064), routing open on the top_layer 'tool:' row. Power and IR
+  at the peak window pass: 162.2 mW at typical, drops of 0.57% on VDD and
+  1.03% on VSS (1.6% allowed).
+  This database is not a release.
 
-The mended RTL needs a new layout, not a change on release 1.5's: no
-earlier ECO script or metal-change patch exists outside the flow's own ECO
-stage (`flow/eco.tcl`), which every layout runs.
+Run 47, `make signoff` from an empty build folder (at a7fbc51 up to the
+routing stage, 5ec322f from the ECO on, on 7 pinned cores with 8
+threads), wrote the same results as runs 43, 44 and 46 at every stage
+from the netlist through the ECO's third round, byte for byte
+(`runs/47_stage_hashes.txt`), and stopped on the same closure miss. CI
+compares the stages up to scan stitching with run 43's checksums, which
+run 47 repeats. On an AMD EPYC host ebc1d49 had also rebuilt runs 38 and
+40 (Intel Xeon) through the ECO's second functional round (run 45).
+
+No release has been built by the repeatable flow, so a receiving team
+cannot rebuild any release, and the mended RTL has no closed layout.
 
 The figures below are release 1.5's, from run 36 at 359285a, a layout of
 the RTL before the changes above; a rebuild today does not reproduce them.
@@ -197,7 +208,8 @@ folder, stages at 359285a, sign-off at cd84ac4; run 37's are the same).
 They belong to release 1.5, a layout of the RTL before the changes under
 Status; the rows that the current RTL has measured give its figure as
 well. Power and IR were judged over the whole workload run then; sign-off
-now judges the peak window, which has no figure yet.
+now judges the peak window, whose figures are run 46's, in the second
+table.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
@@ -215,8 +227,8 @@ now judges the peak window, which has no figure yet.
 | Core clock insertion / skew | 3.5 ns / 0.6 ns | 3.18 / 0.540 ns slow, 2.14 / 0.426 ns typical, 1.54 / 0.341 ns fast | `flow/checks/clock_tree.py` |
 | Clock-pin slew, typical | 150 ps | 94 ps | signoff `clocks` |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | signoff `electrical` |
-| Power at the workload | estimated 100 to 150 mW | 80.4 mW (typical, the whole run `workload` averaged, not its peak); peak window: open | signoff `power` |
-| Static IR drop, VDD / VSS | 1.6% (2% at 1.25 times the power) | 0.22% / 0.93% at that average (pictures `runs/ir_vdd.png`, `runs/ir_vss.png`); peak window: open | signoff `ir` |
+| Power at the workload | estimated 100 to 150 mW | 80.4 mW (typical, the whole run `workload` averaged, not its peak); peak window: second table | signoff `power` |
+| Static IR drop, VDD / VSS | 1.6% (2% at 1.25 times the power) | 0.22% / 0.93% at that average (pictures `runs/ir_vdd.png`, `runs/ir_vss.png`); peak window: second table | signoff `ir` |
 | Decap share of free sites | 60% | 80.9% | `flow/checks/decap.py` |
 | Spare cells | 2%, every flop within 200 um | 2.58%, farthest flop 123.9 um | `flow/checks/spares.py` |
 | Interface registers at their macros | within 50 um of the pin edge | 938 of 938 | `flow/check_floorplan.py` |
@@ -229,37 +241,52 @@ now judges the peak window, which has no figure yet.
 | Scan enables held at 0 in operation (proof of `func_scan.sdc`) | every SCE pin | 4,673 of 4,673 | `flow/checks/scan_enable.py` |
 | Rebuild: stage results equal to the release's record | every stage | not met for release 1.5; the repeatable flow met it through routing (runs 38 and 39) and through the ECO's third round (runs 40 and 41, which missed its closure check; not a release) | `make stage_hashes REFERENCE=...` |
 
+The current RTL's figures, from flow run 46's diagnostic layout (stages
+through the ECO's second round by `make` at a7fbc51, the third round by
+hand at 4dd8b8f, whose closure check missed; the scan session by hand on
+its saved result, then `make signoff`; not a release). `runs/routed_46.png`
+shows it.
+
+| Target | Limit | Run 46 | Source |
+| --- | --- | --- | --- |
+| Setup, extracted, func | 0 | +0.111 ns (slow) | signoff `slack` |
+| Hold, extracted, func | 0 | +0.123 / +0.076 / +0.033 ns (slow / typical / fast) | signoff `slack` |
+| Hold, extracted, shift | 0 | +0.123 / +0.021 / **-0.083** ns (slow / typical / fast), 1 endpoint | signoff `slack` |
+| Link port registers, shift | within 0.6 ns of their mean | 0.587 ns (slow) | signoff `clocks` |
+| Core clock spread, slow | 0.6 ns (ECO closure target 0.5 ns) | **0.726 ns** (2.498 to 3.224 ns, third round's closure check) | `flow/eco.tcl` |
+| Power at the peak window | estimated 100 to 150 mW | 162.2 mW (typical; pads 77.1 mW, core and macros 85.0 mW) | signoff `power` |
+| Static IR drop, VDD / VSS, peak window | 1.6% | 0.57% / 1.03% | signoff `ir` |
+| Bench on RTL and netlists | all pass | pass (16 of 16; gatesim 22 of 22) | signoff `bench`, `gatesim` |
+| DRC, LVS, antenna | clean | pass, pass, pass | signoff `drc`, `lvs`, `antenna` |
+| Rebuild from an empty folder | every stage equal | equal from the netlist through the ECO's third round (run 47) | `make stage_hashes REFERENCE=...` |
+
 ## Open items and what limits them
 
-- **No layout of the current RTL.** Runs 42 and 43 stopped in the
-  routing stage (GRT-0232, then DPL-0036, both mended). Run 44 passed the
-  routing stage and the ECO's shift session, and then crashed in the
-  tool (segmentation fault in `repair_antennas`, diode placement) in the
-  local antenna repair after the first functional round's detailed route,
-  for a cause not yet found (`runs/42_layout.rst`). Sign-off
-  of the mended transmit link, soft reset and `spi_cs_n` timing, and power
-  and IR at the peak window, wait for it.
+- **No closed layout of the current RTL.** The ECO's third round misses
+  its closure targets: core clock spread 0.726 ns at slow once routed
+  (target 0.5 ns, own check's limit 0.6 ns) and hold +0.032 ns (target
+  0.05 ns), runs 46 and 47. The levelling reads each pass on estimates in
+  which a changed pin takes its driver's arrival; once routed the late end
+  came 0.23 ns after the estimate, on the first round's reach buffers, and
+  which changed nets carry it has not been read. On run 46's missed
+  database the scan session then left hold in shift at -0.083 ns with
+  RSZ-0064 (51 hold buffers, 2 delay cells). Sign-off of the mended
+  transmit link, soft reset and `spi_cs_n` timing waits for a closed
+  layout (`runs/46_layout.rst`).
 - **No rebuildable release.** Release 1.5's layout came from a global
   placement that no run repeats, and it carries the defects mended since;
-  the repeatable flow (from 1c63474) has not yet completed `make signoff`:
-  runs 40 and 41 stopped at the ECO's third round, on its closure check.
-  Until it does, the base of a metal revision is missing. The flow does not
-  depend on the processor kind through the ECO's second functional round
-  (run 45).
-- **ECO run time.** The ECO's functional rounds took 1.5 to 2 hours each in
-  runs 40 and 41, mostly three full detailed routes per round, so that
-  `make signoff` from an empty folder takes about 7 to 8 hours.
-- **Closure from another start.** From the repeatable flow's start the
-  third round's levelling reached 0.845 ns after its first pass and 0.901
-  ns after its second, which it kept; once routed and extracted, the core
-  clock ran from 2.681 to 5.487 ns at slow (2.807 ns of spread), and hold
-  was -1.384 ns (runs 40 and 41). The late sink is a persistence register
-  whose clock gate (`sg13g2_slgcp_1`) drives a routed net of 0.33 pF at a
-  2.1 ns slew: the levelling lifted leaf buffers 400 to 660 um away onto
-  that weak gate's output, and its estimate before routing did not show
-  the delay. From c9a3cb8 a lift needs a tree buffer within 300 um as its
-  new driver, and a pass that widens the spread is undone; no run has
-  reached the third round with it.
+  the repeatable flow has not completed `make signoff`. It repeats byte
+  for byte from an empty folder through the ECO's third round (runs 46
+  and 47) and across processor kinds through the second (run 45). Until a
+  release is built, the base of a metal revision is missing.
+- **ECO run time.** The ECO's first and second functional rounds took 75
+  and 55 minutes in run 46 on 7 cores at 8 threads, and the third 35, so
+  that `make signoff` from an empty folder takes about 6 hours.
+- **Closure from release 1.5's rebuilt start.** On run 40's second-round
+  database the levelling with the gate step reached 0.484 ns before
+  routing (0.940 ns without it) and 0.845 ns once routed, with hold
+  -0.062 ns (trial lv1, `runs/46_layout.rst`): better than run 40's
+  2.807 ns, not within the target.
 - **Core side of the soft reset.** The input FIFO's read side and the
   output FIFO's write side take the link domain's soft reset
   asynchronously to `core_clk`, about two core cycles before the core
