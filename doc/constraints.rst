@@ -75,8 +75,8 @@ Ports                                           Clock         Input delay       
 ``spi_mosi``                                    ``spi_sclk``  0 to 16 ns from
                                                               the falling edge
 ``spi_miso``                                    ``spi_sclk``                    0 to 16 ns
-``spi_cs_n``                                    ``spi_sclk``  20 ns from the
-                                                              rising edge
+``spi_cs_n``                                    ``spi_sclk``  0 to 16 ns from
+                                                              the falling edge
 ==============================================  ============  ================  ============
 
 The time left inside the chip follows from the period, the delay outside and
@@ -104,11 +104,15 @@ the setup uncertainty.
   10 pF.
 
 - ``spi_cs_n`` clears the SPI transfer flops, whose edge 23 takes a write.
-  The host lowers it at least 20 ns before the first rising edge of
-  ``spi_sclk`` and raises it at least 20 ns after the last, so both input
-  delays are 20 ns against the rising edge. The recovery and removal checks
-  of the transfer flops and the hold check of the flop that takes the write
-  then give the margin against the insertion delay of ``spi_sclk``.
+  It is timed 0 to 16 ns from the falling edge of ``spi_sclk``, as
+  ``spi_mosi`` is, with its hold check kept. The minimum of 0 ns puts its
+  rise no earlier than the falling edge after the last rising edge, 20 ns
+  after it at 25 MHz, which is the interface's rule for the host; the
+  removal checks of the transfer flops and the hold check of the flop that
+  takes the write give the margin against the insertion delay of
+  ``spi_sclk``. The maximum of 16 ns puts its fall as late as 4 ns before
+  the first rising edge, a harder case than the 20 ns that the interface
+  asks of the host, which the recovery checks of the transfer flops hold to.
 
 ``rst_n``, ``scan_en`` and ``irq`` have no port delay. They are bounded as
 described in section 4.

@@ -137,9 +137,9 @@ edge 15 without a synchronizer.
 clock ahead of the link domain's ``cfp_reset_sync``, and from there through a
 second ``cfp_sync`` on the core clock ahead of the core datapath's. The link
 domain (capture, transmit registers and the link sides of the FIFOs) thus
-enters soft reset first, on a link clock edge, and the core datapath about 2
-core cycles later. The output FIFO's read side is therefore in reset before
+enters soft reset first, on a link clock edge, and the core datapath within
+3 core cycles after it. The output FIFO's read side is therefore in reset before
 the core's reset reaches it through the FIFO's shared side reset (Dibber-CFP
 interface, section 6.1). The input FIFO's read side and the output FIFO's
 write side, both in the core, take the link domain's reset asynchronously,
-about 2 core cycles before the core datapath's own reset.
+up to 3 core cycles before the core datapath's own reset.

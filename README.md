@@ -32,12 +32,13 @@ The first two have bench runs that fail on the earlier RTL and pass now
   Before, the sent part of a malformed frame that ended 1 to 3 pixels into
   a line stayed in the FIFO until the next frame (run `flush_tail`).
 - The soft reset takes the link domain on a link clock edge, through a
-  two-flop synchronizer, and the core datapath about two core cycles after
+  two-flop synchronizer, and the core datapath within 3 core cycles after
   it (3ccebf8, 47d668f). Before, it cleared the transmit outputs between
   two `tx_clk` edges (run `soft_reset_edges`, and an edge monitor in every
   run).
-- `spi_cs_n` is timed against `spi_sclk`, with its hold check kept, at the
-  documented 20 ns after the last rising edge (fbbade1).
+- `spi_cs_n` is timed 0 to 16 ns from the falling edge of `spi_sclk`,
+  with its hold check kept, so that its rise comes no earlier than that
+  edge, 20 ns after the last rising edge (fbbade1).
 
 The power and IR checks now take their activity from the workload run's
 peak window (its second frame, at link rate with persistence on), not
@@ -289,7 +290,7 @@ shows it.
   2.807 ns, not within the target.
 - **Core side of the soft reset.** The input FIFO's read side and the
   output FIFO's write side take the link domain's soft reset
-  asynchronously to `core_clk`, about two core cycles before the core
+  asynchronously to `core_clk`, up to 3 core cycles before the core
   datapath's own reset; the transmit side is not affected. Synchronized
   side resets (3ccebf8) failed the resets run on the RTL as Yosys reads it
   from a random start, for a cause not found, and were taken back
