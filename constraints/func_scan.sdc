@@ -14,11 +14,12 @@
 # keeps them under the case analysis. The checks are disabled on these four
 # registers only; shift.sdc times the same pins against the scan clock, and
 # flow/checks/scan_enable.py shows every SCE pin at 0 under these two files.
-# The registers are the chains' first flops as stitched (scan_chains.txt).
+# The registers are the chains' first flops as stitched (scan_chains.txt);
+# the ECO's scan session stops when the two lists differ.
 set scan_heads [get_cells {
   u_core/u_mbist/u_line_group/march_read_data[63]$_DFF_P_
-  u_core/u_filter/u_atan2/g_stage[1].g_iteration.start_y[14]$_DFF_PN0_
-  u_core/u_persist/write_macro[2]$_DFF_P_
-  u_core/u_output_fifo/g_word[7].storage_word[19]$_DFF_P_
+  u_core/u_step_control/candidate_flush_length[9]$_DFF_PN0_
+  u_core/u_persist/power_step_s13[5]$_DFF_P_
+  u_core/u_output_fifo/g_word[8].storage_word[21]$_DFF_P_
 }]
 set_disable_timing -from CLK -to SCD $scan_heads

@@ -183,7 +183,7 @@ set spef_dir $::env(OBJECTS_DIR)/eco_$mode
 file mkdir $spef_dir
 
 proc extract {odb} {
-  global capacitance_scale spef_dir
+  global capacitance_scale spef_dir mode
   set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
   set log $::env(LOG_DIR)/5_eco_extract_[file rootname $odb].log
   file delete -force $spef_dir/typ.spef
@@ -198,6 +198,49 @@ proc extract {odb} {
     read_spef -corner $corner $spef_dir/$corner.spef
   }
   file delete $spef_dir/typ.spef
+  if {$mode in {third scan}} {
+    puts "nets without wires, estimated as placed after the extraction: [estimate_unwired]"
+  }
+}
+
+# Placement parasitics for nets that have no wires. read_spef drops the
+# parasitics of every net that its file does not name, the placement
+# estimates that estimate_parasitics gave the nets without wires among
+# them, so that after an extraction such a net reads as a bare pin load and
+# its loads read their driver's own arrival. On flow run 46's first
+# levelling pass that left 260 nets without any wire, and a leaf buffer's
+# input 0.20 ns early against its net's placement estimate; routed, the
+# pass's latest core register came 0.18 ns after the pass's reading
+# (3.224 against 3.045 ns). The third round and the scan session therefore
+# give these nets their placement estimate again after each extraction
+# (the estimator needs estimate_parasitics to have run once in the
+# session, which precedes every extraction here). The first two functional
+# rounds keep the bare reading, so that their results stay those of flow
+# runs 46 and 47; their routed successors read the real wires.
+proc estimate_unwired {} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {($type == "SIGNAL" || $type == "CLOCK") && [$net getWire] == "NULL"} {
+      lappend nets $net
+    }
+  }
+  estimate_wires $nets
+  # No pin changed, so the timer has nothing to redo until told.
+  sta::delays_invalid
+  return [llength $nets]
+}
+# The same for the nets of a change: a connect or disconnect marks the
+# timer's delays on the net for update, which then reads the new estimate.
+proc estimate_wires {nets} {
+  foreach net $nets {
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} {
+      error "net [$net getName] is not in the timer's netlist"
+    }
+    est::estimate_parasitic_net $sta_net
+  }
 }
 # Global routing with the routing stage's layers; it routes only the nets
 # that have no wires. CUGR left one such net, from a receive pad to a new
@@ -823,6 +866,32 @@ if {$mode in {shift scan}} {
         ![regexp {set_disable_timing -from CLK -to SCD \$scan_heads} $func_scan_text]} {
       error "shift: the registers whose scan data checks operation disables were not found in func_scan.sdc"
     }
+    # func_scan.sdc names the chains' first flops as stitched; a list that
+    # names other registers disables the wrong checks in operation and
+    # carries the bound onto the real first flops here, whose setup margin
+    # under it then leaves no room for hold (flow run 46: three of the four
+    # names were release 1.5's first flops, and the scan data pins of the
+    # current first flops ended short of hold with RSZ-0064).
+    set handle [open $::env(RESULTS_DIR)/scan_chains.txt]
+    set stitched_heads {}
+    set take_next 0
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^chain } $line]} {
+        set take_next 1
+      } elseif {$take_next && [regexp {^\s+flop\s+(\S+)} $line -> flop]} {
+        lappend stitched_heads [string map {\\ {}} $flop]
+        set take_next 0
+      }
+    }
+    close $handle
+    set named_heads {}
+    foreach name $scan_head_names {
+      lappend named_heads [string map {\\ {}} $name]
+    }
+    if {[llength $stitched_heads] == 0 || [lsort $stitched_heads] != [lsort $named_heads]} {
+      error "shift: func_scan.sdc names the first flops {$named_heads}, but the chains as stitched begin at {$stitched_heads} (scan_chains.txt)"
+    }
+    puts "shift: func_scan.sdc names the [llength $stitched_heads] chains' first flops as stitched"
     set scan_heads {}
     foreach name $scan_head_names {
       set inst [get_cells $name]
@@ -1310,9 +1379,11 @@ if {$repairs} {
   #   early against the spread with the spare flops gets a delay buffer
   #   ahead of it, when the paths from those registers keep a setup margin
   #   of 0.3 ns.
-  # A pin that a step connects takes no part in its net's extracted
-  # parasitics and reads the driver's own arrival until it is routed, so
-  # the figures after a step read early on the nets that it changed.
+  # Each step gives the nets that it changes their placement estimate at
+  # once (estimate_wires), so that its own tests read a changed net's
+  # wire; routed, the wire comes out longer than the Steiner tree that the
+  # estimate takes, so the figures after a step still read a little early
+  # on the nets that it changed.
   # A trial on flow run 32's ECO database (trial g6) took the spread from
   # 2.622 to 3.282 ns to 2.622 to 3.132 ns before its repair. The setup and
   # hold repair below then reads the result.
@@ -1320,7 +1391,7 @@ if {$repairs} {
   if {$mode == "third"} {
     # The levelling aims below the closure target of this session (0.50 ns
     # after routing, see the closure check at the end), since a changed
-    # pin reads early until it is routed.
+    # net reads its placement estimate until it is routed.
     set level_spread 0.45
     set level_passes 4
     set level_master sg13g2_buf_8
@@ -1435,7 +1506,7 @@ if {$repairs} {
     # after 38 leaves had moved up one level and 120 early leaves and gates
     # had taken one delay buffer each.
     # A lift or a spare move hangs pins on a new driver, with a routed wire
-    # to them that the estimate before routing reads early. It is taken only
+    # to them that the placement estimate reads short. It is taken only
     # onto a net that a buffer of the tree's list drives, within the tree's
     # buffer distance of 300 um. In flow run 40 lifts onto the outputs of two
     # persistence clock gates (sg13g2_slgcp_1) reached 400 to 660 um and,
@@ -1513,6 +1584,9 @@ if {$repairs} {
             [$buffer findITerm X] disconnect
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $output
+            estimate_wires [list $upstream]
+          } else {
+            estimate_wires [list $upstream $output]
           }
           puts [format "gate %s: registers %.3f to %.3f ns, delay buffer %s (%.3f ns) bypassed" \
             [$inst getName] $early $late $name $step]
@@ -1726,10 +1800,12 @@ if {$repairs} {
         set before_move [expr {[llength $existing] ? [tcl::mathfunc::max {*}[arrivals_of $existing]] : 0}]
         $clock_pin disconnect
         $clock_pin connect $best
+        estimate_wires [list $best $current]
         set after_move [expr {[llength $existing] ? [tcl::mathfunc::max {*}[arrivals_of $existing]] : 0}]
         if {$after_move > $before_move + 0.002 && $after_move > $lo + $level_spread} {
           $clock_pin disconnect
           $clock_pin connect $current
+          estimate_wires [list $best $current]
           puts [format "gate %s: registers late at %.3f ns, but a move onto %s takes the latest below it from %.3f to %.3f ns, undone" \
             $gate_name $late [$best getName] $before_move $after_move]
           continue
@@ -1738,10 +1814,14 @@ if {$repairs} {
         if {[input_loads $current] == 0 && $feeder != "NULL" &&
             [string match sg13g2_buf* [[[$feeder getInst] getMaster] getName]]} {
           set feeder [$feeder getInst]
+          set feed [[$feeder findITerm A] getNet]
           [$feeder findITerm A] disconnect
           [$feeder findITerm X] disconnect
           odb::dbInst_destroy $feeder
           odb::dbNet_destroy $current
+          if {$feed != "NULL"} {
+            estimate_wires [list $feed]
+          }
         }
         dict set taken_nets [$best getName] 1
         set values [arrivals_of $all_pins]
@@ -1805,17 +1885,20 @@ if {$repairs} {
         }
         # The lift loads the net above with one more pin, which slows every
         # branch on it. It stands only where the latest register below that
-        # net comes no later than before; otherwise it is undone. In
+        # net comes no later than before, or stays within the spread's aim,
+        # read with both nets' placement estimates; otherwise it is undone. In
         # trial s1 of flow run 39 (four passes without this test, on the
         # first ECO session's database) the lifts took the latest register
         # from 3.282 to 3.742 ns.
         set before_lift [tcl::mathfunc::max {*}[arrivals_of [core_all [clock_pins_below $above]]]]
         $input disconnect
         $input connect $above
+        estimate_wires [list $above $feed]
         set after_lift [tcl::mathfunc::max {*}[arrivals_of [core_all [clock_pins_below $above]]]]
-        if {$after_lift > $before_lift + 0.002} {
+        if {$after_lift > $before_lift + 0.002 && $after_lift > $lo + $level_spread} {
           $input disconnect
           $input connect $feed
+          estimate_wires [list $above $feed]
           puts [format "%s: registers late at %.3f ns, but a lift above %s takes the latest below it from %.3f to %.3f ns, undone" \
             [$leaf getName] $late $name $before_lift $after_lift]
           continue
@@ -1825,6 +1908,7 @@ if {$repairs} {
           [$parent findITerm X] disconnect
           odb::dbInst_destroy $parent
           odb::dbNet_destroy $feed
+          estimate_wires [list $above]
         }
         puts [format "%s: registers %.3f to %.3f ns, lifted above %s (%.3f ns)" [$leaf getName] $early $late $name $step]
         incr lifted
@@ -1906,9 +1990,8 @@ if {$repairs} {
             if {$net == "NULL"} {
               break
             }
-            # A new pin on a net takes no part in its extracted parasitics
-            # and reads the driver's own arrival, which therefore bounds the
-            # flops' arrival there from below.
+            # The driver's own arrival bounds the flops' arrival on its net
+            # from below.
             set up_driver [driver_of $net]
             if {$up_driver == "NULL"} {
               break
@@ -1930,6 +2013,7 @@ if {$repairs} {
               $clk disconnect
               $clk connect $target
             }
+            estimate_wires [list $target $old_net]
             lappend emptied [$old_net getName]
             puts [format "spare cluster %s: from %.3f ns up to %s, to %.3f ns" $cluster \
               [tcl::mathfunc::max {*}$values] [$target getName] \
@@ -1948,6 +2032,7 @@ if {$repairs} {
           $clk disconnect
           $clk connect $net
         }
+        estimate_wires [list $net $old_net]
         set index [lsearch -exact $candidates $best]
         lset candidates $index 1 [expr {[lindex $best 1] + [llength $flops]}]
         puts [format "spare cluster %s: from %.3f ns to leaf %s (%.3f to %.3f ns), %.0f um away" $cluster \
@@ -1973,6 +2058,9 @@ if {$repairs} {
           odb::dbInst_destroy $buffer
           odb::dbNet_destroy $net
           set net $parent
+          if {$net != "NULL"} {
+            estimate_wires [list $net]
+          }
         }
       }
       # Early leaves and gates, against the spread with the spare flops
@@ -2019,6 +2107,7 @@ if {$repairs} {
         [$buffer findITerm X] connect $net
         $input disconnect
         $input connect $net
+        estimate_wires [list $upstream $net]
         set after [tcl::mathfunc::max {*}[arrivals_of $pins]]
         puts [format "%s: registers early at %.3f ns, delayed to %.3f ns" [$unit getName] $late $after]
         incr delayed
@@ -2027,11 +2116,9 @@ if {$repairs} {
       puts [format "core clock after the early leaves: %.3f to %.3f ns without spares, %d delay buffers added" $lo $hi $delayed]
       # Each pass is judged, and the next one starts, on parasitics read
       # again: the changed nets lose their wires and take placement
-      # parasitics, and the rest are extracted. Until then a pin that a
-      # step connects reads its driver's own arrival, and a lift that is
-      # undone leaves its nets' figures off: in trial s2 of flow run 39 a
-      # second pass on the first pass's figures took the latest register
-      # from 3.226 to 3.492 ns.
+      # parasitics, and the rest are extracted. In trial s2 of flow run 39
+      # a second pass on the first pass's own figures took the latest
+      # register from 3.226 to 3.492 ns.
       puts "nets without wires after levelling pass $pass: [drop_changed_wires]"
       save_design 5_2_eco_${mode}_level_$pass.odb
       estimate_parasitics -placement
