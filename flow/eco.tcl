@@ -1538,11 +1538,12 @@ if {$repairs} {
     set bypassed 0
     set lifted 0
     set spares_moved 0
+    set early_groups 0
     set delayed 0
     set moved_gates 0
     for {set pass 1} {$pass <= $level_passes} {incr pass} {
-      set changes_before [expr {$bypassed + $moved_gates + $lifted + $delayed + $spares_moved}]
-      set counts_before [list $bypassed $moved_gates $lifted $spares_moved $delayed]
+      set changes_before [expr {$bypassed + $moved_gates + $lifted + $delayed + $spares_moved + $early_groups}]
+      set counts_before [list $bypassed $moved_gates $lifted $spares_moved $delayed $early_groups]
       odb::dbDatabase_beginEco $block
       lassign [spread_of $sinks] lo hi
       # Late gates
@@ -2071,7 +2072,7 @@ if {$repairs} {
         }
       }
       set hi [tcl::mathfunc::max $hi {*}$spare_arrivals]
-      set leaves [concat $tap_leaves $gates]
+      set leaves [concat $tap_leaves $gate_leaves $gates]
       foreach unit $leaves {
         set is_gate [string match *lgcp* [[$unit getMaster] getName]]
         set out [[$unit findITerm [expr {$is_gate ? "GCLK" : "X"}]] getNet]
@@ -2112,8 +2113,75 @@ if {$repairs} {
         puts [format "%s: registers early at %.3f ns, delayed to %.3f ns" [$unit getName] $late $after]
         incr delayed
       }
+      # Early registers on a leaf whose other registers are not early: the
+      # early ones hang, in groups of at most eight by place, on a buffer of
+      # the levelling's size at their centre, fed from the leaf's own net,
+      # when the paths from them keep a setup margin of 0.3 ns. In flow run
+      # 48's first levelling the earliest registers (a reset release
+      # register at 2.484 ns, an output-FIFO pointer synchronizer at 2.511 ns)
+      # stood on such leaves, with registers at 2.7 ns and later beside them,
+      # so that no leaf could take a delay buffer.
+      foreach leaf [concat $tap_leaves $gate_leaves] {
+        set out [[$leaf findITerm X] getNet]
+        if {$out == "NULL"} {
+          continue
+        }
+        set early_loads {}
+        set others 0
+        foreach iterm [loads_of $out] {
+          set inst [$iterm getInst]
+          if {![string match sg13g2_*df* [[$inst getMaster] getName]] && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            incr others
+            continue
+          }
+          set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+          if {[llength [core_all $pin]] == 0} {
+            incr others
+            continue
+          }
+          if {[get_property $pin arrival_max_rise] < $hi - $level_spread} {
+            lappend early_loads $iterm
+          } else {
+            incr others
+          }
+        }
+        if {[llength $early_loads] == 0 || $others == 0} {
+          continue
+        }
+        set pins {}
+        foreach iterm $early_loads {
+          lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set margin [launch_slack $pins]
+        set late [tcl::mathfunc::max {*}[arrivals_of $pins]]
+        if {$margin < 0.3} {
+          puts [format "%s: %d registers early at up to %.3f ns, but their paths keep only %.3f ns, left" \
+            [$leaf getName] [llength $pins] $late $margin]
+          continue
+        }
+        foreach group [split_groups $early_loads 8] {
+          set name eco_${mode}_level_group_$early_groups
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $level_master] ${name}_buffer]
+          lassign [group_centre $group] x y
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          set net [odb::dbNet_create $block $name]
+          $net setSigType CLOCK
+          [$buffer findITerm A] connect $out
+          [$buffer findITerm X] connect $net
+          foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+          }
+          estimate_wires [list $out $net]
+          incr early_groups
+        }
+        puts [format "%s: %d registers early at up to %.3f ns, now %.3f to %.3f ns on buffers of their own" \
+          [$leaf getName] [llength $pins] $late \
+          [tcl::mathfunc::min {*}[arrivals_of $pins]] [tcl::mathfunc::max {*}[arrivals_of $pins]]]
+      }
       lassign [spread_of $sinks] lo hi
-      puts [format "core clock after the early leaves: %.3f to %.3f ns without spares, %d delay buffers added" $lo $hi $delayed]
+      puts [format "core clock after the early leaves: %.3f to %.3f ns without spares, %d delay buffers added, %d early groups" $lo $hi $delayed $early_groups]
       # Each pass is judged, and the next one starts, on parasitics read
       # again: the changed nets lose their wires and take placement
       # parasitics, and the rest are extracted. In trial s2 of flow run 39
@@ -2124,7 +2192,7 @@ if {$repairs} {
       estimate_parasitics -placement
       extract 5_2_eco_${mode}_level_$pass.odb
       lassign [spread_with_spares $sinks] all_lo all_hi
-      set changes [expr {$bypassed + $moved_gates + $lifted + $delayed + $spares_moved - $changes_before}]
+      set changes [expr {$bypassed + $moved_gates + $lifted + $delayed + $spares_moved + $early_groups - $changes_before}]
       puts [format "levelling pass %d: %d changes, core clock %.3f to %.3f ns with the spare flops (%.3f ns)" \
         $pass $changes $all_lo $all_hi [expr {$all_hi - $all_lo}]]
       # A pass that widens the spread is undone, and one that does not
@@ -2132,7 +2200,7 @@ if {$repairs} {
       # the estimate from 0.845 to 0.901 ns and was kept.
       if {$all_hi - $all_lo > $last_spread + 0.005} {
         odb::dbDatabase_undoEco $block
-        lassign $counts_before bypassed moved_gates lifted spares_moved delayed
+        lassign $counts_before bypassed moved_gates lifted spares_moved delayed early_groups
         puts "nets without wires after undoing levelling pass $pass: [drop_changed_wires]"
         save_design 5_2_eco_${mode}_level_${pass}_undone.odb
         estimate_parasitics -placement
@@ -2163,7 +2231,7 @@ if {$repairs} {
     }
     puts [format "core clock after levelling: %.3f to %.3f ns without spares, %.3f to %.3f ns with them; %d spare clusters moved" \
       $lo $hi [tcl::mathfunc::min $lo {*}$spare_arrivals] [tcl::mathfunc::max $hi {*}$spare_arrivals] $spares_moved]
-    set levelled [expr {$bypassed + $moved_gates + $lifted + $delayed + $spares_moved}]
+    set levelled [expr {$bypassed + $moved_gates + $lifted + $delayed + $spares_moved + $early_groups}]
   }
   global_connect
   settle
