@@ -2113,16 +2113,33 @@ if {$repairs} {
         puts [format "%s: registers early at %.3f ns, delayed to %.3f ns" [$unit getName] $late $after]
         incr delayed
       }
-      # Early registers on a leaf whose other registers are not early: the
+      # Early registers on a tree buffer's net whose other loads are not
+      # early registers (later registers, or buffers further down): the
       # early ones hang, in groups of at most eight by place, on a buffer of
-      # the levelling's size at their centre, fed from the leaf's own net,
-      # when the paths from them keep a setup margin of 0.3 ns. In flow run
-      # 48's first levelling the earliest registers (a reset release
-      # register at 2.484 ns, an output-FIFO pointer synchronizer at 2.511 ns)
-      # stood on such leaves, with registers at 2.7 ns and later beside them,
-      # so that no leaf could take a delay buffer.
-      foreach leaf [concat $tap_leaves $gate_leaves] {
-        set out [[$leaf findITerm X] getNet]
+      # the levelling's size at their centre, fed from that net, when the
+      # paths from them keep a setup margin of 0.3 ns. In flow run 48's
+      # first levelling the earliest registers (a reset release register at
+      # 2.484 ns, an output-FIFO pointer synchronizer at 2.511 ns) stood on
+      # such nets, beside registers at 2.7 ns and later or below a buffer
+      # that also drives leaves, so that no leaf could take a delay buffer.
+      set early_nets [dict create]
+      foreach pin $sinks {
+        if {[get_property $pin arrival_max_rise] >= $hi - $level_spread} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set net [[$inst findITerm [get_property $pin name]] getNet]
+        if {$net == "NULL"} {
+          continue
+        }
+        set driver [driver_of $net]
+        if {$driver != "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+          dict set early_nets [$net getName] [$driver getInst]
+        }
+      }
+      foreach net_name [lsort [dict keys $early_nets]] {
+        set leaf [dict get $early_nets $net_name]
+        set out [$block findNet $net_name]
         if {$out == "NULL"} {
           continue
         }
