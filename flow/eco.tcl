@@ -1653,24 +1653,34 @@ if {$repairs} {
         }
         return $count
       }
-      set tap_leaves {}
-      foreach quadrant {0 1 2 3} {
-        set tap_net [$block findNet core_clock_tap_$quadrant]
-        if {$tap_net != "NULL"} {
-          lappend tap_leaves {*}[leaf_buffers_below $tap_net]
-        }
-      }
-      set gates {}
-      set gate_leaves {}
-      foreach inst [$block getInsts] {
-        if {[string match *lgcp* [[$inst getMaster] getName]]} {
-          lappend gates $inst
-          set gated [[$inst findITerm GCLK] getNet]
-          if {$gated != "NULL"} {
-            lappend gate_leaves {*}[leaf_buffers_below $gated]
+      # The tree's leaves and gates, read again before each step that walks
+      # them, since the steps before it remove buffers that are left with no
+      # load: a handle kept from before points at a destroyed cell, whose
+      # place the database gives to the next new cell (flow run 48's trial
+      # stopped on a failed assertion in its second pass there).
+      proc tree_units {} {
+        global block
+        set tap_leaves {}
+        foreach quadrant {0 1 2 3} {
+          set tap_net [$block findNet core_clock_tap_$quadrant]
+          if {$tap_net != "NULL"} {
+            lappend tap_leaves {*}[leaf_buffers_below $tap_net]
           }
         }
+        set gates {}
+        set gate_leaves {}
+        foreach inst [$block getInsts] {
+          if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated != "NULL"} {
+              lappend gate_leaves {*}[leaf_buffers_below $gated]
+            }
+          }
+        }
+        return [list $tap_leaves $gate_leaves $gates]
       }
+      lassign [tree_units] tap_leaves gate_leaves gates
 
       # Late gates, moved: a clock gate whose registers come late takes its
       # clock from an earlier net of the ungated core clock tree instead (a
@@ -1839,6 +1849,7 @@ if {$repairs} {
       # the buffer that feeds it, where that net has room under the fanout
       # limit and the registers' inputs keep a setup margin of the level's
       # delay and 0.1 ns more.
+      lassign [tree_units] tap_leaves gate_leaves gates
       foreach leaf [concat $tap_leaves $gate_leaves] {
         set out [[$leaf findITerm X] getNet]
         if {$out == "NULL"} {
@@ -1929,6 +1940,7 @@ if {$repairs} {
         }
       }
       set candidates {}
+      lassign [tree_units] tap_leaves gate_leaves gates
       foreach unit $tap_leaves {
         set out [[$unit findITerm X] getNet]
         if {$out == "NULL"} {
@@ -2072,6 +2084,7 @@ if {$repairs} {
         }
       }
       set hi [tcl::mathfunc::max $hi {*}$spare_arrivals]
+      lassign [tree_units] tap_leaves gate_leaves gates
       set leaves [concat $tap_leaves $gate_leaves $gates]
       foreach unit $leaves {
         set is_gate [string match *lgcp* [[$unit getMaster] getName]]
