@@ -1378,7 +1378,7 @@ if {$repairs} {
   # - a leaf of a tap, or a gate, whose registers and spare flops all come
   #   early against the spread with the spare flops gets a delay buffer
   #   ahead of it, when the paths from those registers keep a setup margin
-  #   of 0.3 ns.
+  #   of 0.2 ns (a buffer of the levelling's size and 0.1 ns more).
   # Each step gives the nets that it changes their placement estimate at
   # once (estimate_wires), so that its own tests read a changed net's
   # wire; routed, the wire comes out longer than the Steiner tree that the
@@ -1928,6 +1928,132 @@ if {$repairs} {
       lassign [spread_of $sinks] lo hi
       puts [format "core clock after the late leaves: %.3f to %.3f ns, %d leaves lifted" $lo $hi $lifted]
 
+      # Late registers: a register that still comes late moves to an earlier
+      # net of its own branch, that is a net that climbs through buffers
+      # alone to the same net as its own (the same gate's output, or the
+      # core clock's pad for the ungated tree), so that it keeps its clock
+      # and enable. The net's driver lies within the lift's 300 um, has room
+      # under the fanout limit and arrives early enough for the register to
+      # land inside the spread's aim with 0.05 ns for the new wire; of
+      # those, the latest is taken. The register's inputs keep a setup
+      # margin of the move and 0.1 ns more, its old net keeps a load, and
+      # the move is undone where the register or the new net's latest
+      # register comes out past the aim. In flow run 48's trials the
+      # latest register (a persistence register on a reach buffer of the
+      # first round, 470 um from the next tree buffer up) stood 0.04 ns
+      # after all others.
+      proc branch_root {net} {
+        set seen 0
+        while {$net != "NULL" && $seen < 64} {
+          set driver [driver_of $net]
+          if {$driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+          }
+          set net [[[$driver getInst] findITerm A] getNet]
+          incr seen
+        }
+        return ""
+      }
+      set clock_drivers {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] != "CLOCK"} {
+          continue
+        }
+        set driver [driver_of $net]
+        if {$driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        lappend clock_drivers [list [$net getName] [$driver getInst]]
+      }
+      set roots [dict create]
+      set late_moves 0
+      set late_pins {}
+      foreach pin [core_only $sinks] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $lo + $level_spread} {
+          lappend late_pins [list $arrival $pin]
+        }
+      }
+      foreach entry [lsort -real -decreasing -index 0 $late_pins] {
+        lassign $entry late pin
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[string match RM_IHPSG13* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set clock_pin [$inst findITerm [get_property $pin name]]
+        set current [$clock_pin getNet]
+        if {$current == "NULL" || [input_loads $current] < 2} {
+          continue
+        }
+        set root [branch_root $current]
+        if {$root == ""} {
+          continue
+        }
+        lassign [centre_of [$inst getBBox]] x y
+        set aim [expr {$lo + $level_spread}]
+        set best {}
+        set best_arrival {}
+        foreach candidate $clock_drivers {
+          lassign $candidate name source
+          if {$name == [$current getName]} {
+            continue
+          }
+          lassign [centre_of [$source getBBox]] source_x source_y
+          if {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu) > 300} {
+            continue
+          }
+          set net [$block findNet $name]
+          if {$net == "NULL" || [input_loads $net] >= $max_fanout} {
+            continue
+          }
+          set driver_arrival [get_property [get_pins "[$source getName]/X"] arrival_max_rise]
+          if {$driver_arrival < $lo || $driver_arrival > $aim - 0.05} {
+            continue
+          }
+          if {![dict exists $roots $name]} {
+            dict set roots $name [branch_root $net]
+          }
+          if {[dict get $roots $name] != $root} {
+            continue
+          }
+          if {$best == {} || $driver_arrival > $best_arrival} {
+            set best $net
+            set best_arrival $driver_arrival
+          }
+        }
+        set name [get_full_name $pin]
+        if {$best == {}} {
+          puts [format "%s: late at %.3f ns, but no earlier net of its branch lies within reach, left" $name $late]
+          continue
+        }
+        set margin [data_slack [list $pin]]
+        if {$margin < $late - $best_arrival + 0.1} {
+          puts [format "%s: late at %.3f ns, but a move onto %s leaves %.3f ns of setup, left" \
+            $name $late [$best getName] [expr {$margin - ($late - $best_arrival)}]]
+          continue
+        }
+        set existing [core_all [clock_pins_below $best]]
+        set before_move [expr {[llength $existing] ? [tcl::mathfunc::max {*}[arrivals_of $existing]] : 0}]
+        $clock_pin disconnect
+        $clock_pin connect $best
+        estimate_wires [list $best $current]
+        set after [get_property $pin arrival_max_rise]
+        set after_move [expr {[llength $existing] ? [tcl::mathfunc::max {*}[arrivals_of $existing]] : 0}]
+        if {$after > $aim || ($after_move > $before_move + 0.002 && $after_move > $aim)} {
+          $clock_pin disconnect
+          $clock_pin connect $current
+          estimate_wires [list $best $current]
+          puts [format "%s: late at %.3f ns, but a move onto %s gives %.3f ns and its latest register %.3f ns, undone" \
+            $name $late [$best getName] $after $after_move]
+          continue
+        }
+        puts [format "%s: late at %.3f ns, moved onto %s, now %.3f ns" $name $late [$best getName] $after]
+        incr late_moves
+      }
+      incr lifted $late_moves
+      lassign [spread_of $sinks] lo hi
+      puts [format "core clock after the late registers: %.3f to %.3f ns, %d registers moved" $lo $hi $late_moves]
+
       # Spare flops
       set spare_lo [expr {$hi - $level_spread}]
       set spare_hi [expr {$lo + $level_spread}]
@@ -2101,7 +2227,7 @@ if {$repairs} {
           continue
         }
         set margin [launch_slack $pins]
-        if {$margin < 0.3} {
+        if {$margin < 0.2} {
           puts [format "%s: registers early at %.3f ns, but their paths keep only %.3f ns, left" \
             [$unit getName] $late $margin]
           continue
@@ -2130,7 +2256,7 @@ if {$repairs} {
       # early registers (later registers, or buffers further down): the
       # early ones hang, in groups of at most eight by place, on a buffer of
       # the levelling's size at their centre, fed from that net, when the
-      # paths from them keep a setup margin of 0.3 ns. In flow run 48's
+      # paths from them keep a setup margin of 0.2 ns. In flow run 48's
       # first levelling the earliest registers (a reset release register at
       # 2.484 ns, an output-FIFO pointer synchronizer at 2.511 ns) stood on
       # such nets, beside registers at 2.7 ns and later or below a buffer
@@ -2184,7 +2310,7 @@ if {$repairs} {
         }
         set margin [launch_slack $pins]
         set late [tcl::mathfunc::max {*}[arrivals_of $pins]]
-        if {$margin < 0.3} {
+        if {$margin < 0.2} {
           puts [format "%s: %d registers early at up to %.3f ns, but their paths keep only %.3f ns, left" \
             [$leaf getName] [llength $pins] $late $margin]
           continue
