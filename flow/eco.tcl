@@ -1936,9 +1936,10 @@ if {$repairs} {
       # under the fanout limit and arrives early enough for the register to
       # land inside the spread's aim with 0.05 ns for the new wire; of
       # those, the latest is taken. The register's inputs keep a setup
-      # margin of the move and 0.1 ns more, its old net keeps a load, and
+      # margin of the move and 0.1 ns more, and
       # the move is undone where the register or the new net's latest
-      # register comes out past the aim. In flow run 48's trials the
+      # register comes out past the aim; a buffer left with no load goes.
+      # In flow run 48's trials the
       # latest register (a persistence register on a reach buffer of the
       # first round, 470 um from the next tree buffer up) stood 0.04 ns
       # after all others.
@@ -1982,7 +1983,7 @@ if {$repairs} {
         }
         set clock_pin [$inst findITerm [get_property $pin name]]
         set current [$clock_pin getNet]
-        if {$current == "NULL" || [input_loads $current] < 2} {
+        if {$current == "NULL"} {
           continue
         }
         set root [branch_root $current]
@@ -2049,6 +2050,27 @@ if {$repairs} {
         }
         puts [format "%s: late at %.3f ns, moved onto %s, now %.3f ns" $name $late [$best getName] $after]
         incr late_moves
+        # A buffer left with no load goes, and so does one above it left
+        # with none, as for the spare flops below.
+        set net $current
+        while {$net != "NULL" && [input_loads $net] == 0} {
+          set driver [driver_of $net]
+          if {$driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+            break
+          }
+          set buffer [$driver getInst]
+          set parent [[$buffer findITerm A] getNet]
+          puts "clock buffer [$buffer getName] left with no load, removed"
+          set clock_drivers [lsearch -all -inline -not -index 0 $clock_drivers [$net getName]]
+          [$buffer findITerm A] disconnect
+          [$buffer findITerm X] disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+          set net $parent
+          if {$net != "NULL"} {
+            estimate_wires [list $net]
+          }
+        }
       }
       incr lifted $late_moves
       lassign [spread_of $sinks] lo hi
