@@ -1391,8 +1391,10 @@ if {$repairs} {
   if {$mode == "third"} {
     # The levelling aims below the closure target of this session (0.50 ns
     # after routing, see the closure check at the end), since a changed
-    # net reads its placement estimate until it is routed.
-    set level_spread 0.45
+    # net reads its placement estimate until it is routed: in flow run 48
+    # the routed latest register came 0.11 ns after the levelling's figure
+    # (3.241 against 3.134 ns) and the earliest 0.002 ns.
+    set level_spread 0.40
     set level_passes 4
     set level_master sg13g2_buf_8
 
