@@ -1934,7 +1934,7 @@ if {$repairs} {
       # net of its own branch, that is a net that climbs through buffers
       # alone to the same net as its own (the same gate's output, or the
       # core clock's pad for the ungated tree), so that it keeps its clock
-      # and enable. The net's driver lies within the lift's 300 um, has room
+      # and enable. The net has a pin within the lift's 300 um, has room
       # under the fanout limit and arrives early enough for the register to
       # land inside the spread's aim with 0.05 ns for the new wire; of
       # those, the latest is taken. The register's inputs keep a setup
@@ -2002,11 +2002,24 @@ if {$repairs} {
             continue
           }
           lassign [centre_of [$source getBBox]] source_x source_y
-          if {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu) > 300} {
+          if {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu) > 1500} {
             continue
           }
           set net [$block findNet $name]
           if {$net == "NULL" || [input_loads $net] >= $max_fanout} {
+            continue
+          }
+          # The new wire joins the net's nearest pin, which may be one of
+          # its loads rather than its driver.
+          set reach {}
+          foreach iterm [$net getITerms] {
+            lassign [centre_of [[$iterm getInst] getBBox]] pin_x pin_y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$reach == {} || $distance < $reach} {
+              set reach $distance
+            }
+          }
+          if {$reach > 300} {
             continue
           }
           set driver_arrival [get_property [get_pins "[$source getName]/X"] arrival_max_rise]
