@@ -59,11 +59,13 @@ source $::env(FLOW_DIR)/antenna_local.tcl
 set mode $::env(ECO_MODE)
 
 # Hold margins of each session's repair. The last functional round and the
-# last scan session repair to 0.10 ns, so that their routed and extracted
-# result keeps the closure target of 0.05 ns below (flow runs 36 and 37
-# repaired to 0.05 ns and ended at +0.053 ns in operation and +0.035 ns in
-# shift at the fast corner).
-array set hold_margin {shift 0.05 func 0.05 second 0.05 third 0.10 scan 0.10}
+# last scan session repair so that their routed and extracted result keeps
+# the closure target of 0.05 ns below (flow runs 36 and 37 repaired to
+# 0.05 ns and ended at +0.053 ns in operation and +0.035 ns in shift at the
+# fast corner). The third round repairs to 0.15 ns: from 0.10 ns, flow runs
+# 55 and 56, whose levelling adds 600 to 700 clock buffers, ended at
+# +0.058 and +0.045 ns.
+array set hold_margin {shift 0.05 func 0.05 second 0.05 third 0.15 scan 0.10}
 
 # Closure targets, checked on each routed session's extracted result at the
 # end of this file; a session that misses one stops the stage with an error
@@ -2581,12 +2583,19 @@ if {$routes} {
   # pass.
   # The last detailed route's violation report is the one that the
   # closure check reads: the antenna pass routes again when it places
-  # diodes, the second pass into a report of its own.
+  # diodes, each later pass into a report of its own. Flow run 56's third
+  # round left one net over the ratio after two passes, so a third pass
+  # follows in the third round and the scan session, whose closure checks
+  # count them; the first two rounds leave theirs to the next round.
   set drc_report $reports_dir/${prefix}_drc.rpt
   set antenna_left [repair_antennas_locally $prefix]
-  if {$antenna_left > 0} {
-    set antenna_left [repair_antennas_locally ${prefix}_second]
-    set drc_report $reports_dir/${prefix}_second_drc.rpt
+  set passes [expr {$mode in {third scan} ? {second third} : {second}}]
+  foreach pass $passes {
+    if {$antenna_left == 0} {
+      break
+    }
+    set antenna_left [repair_antennas_locally ${prefix}_$pass]
+    set drc_report $reports_dir/${prefix}_${pass}_drc.rpt
   }
 } else {
   global_connect
