@@ -64,8 +64,9 @@ set mode $::env(ECO_MODE)
 # 0.05 ns and ended at +0.053 ns in operation and +0.035 ns in shift at the
 # fast corner). The third round repairs to 0.15 ns: from 0.10 ns, flow runs
 # 55 and 56, whose levelling adds 600 to 700 clock buffers, ended at
-# +0.058 and +0.045 ns.
-array set hold_margin {shift 0.05 func 0.05 second 0.05 third 0.15 scan 0.10}
+# +0.058 and +0.045 ns. The scan session repairs to 0.15 ns as well: from
+# 0.10 ns, flow run 56's ended at +0.004 ns in shift at the fast corner.
+array set hold_margin {shift 0.05 func 0.05 second 0.05 third 0.15 scan 0.15}
 
 # Closure targets, checked on each routed session's extracted result at the
 # end of this file; a session that misses one stops the stage with an error
