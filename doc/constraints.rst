@@ -179,7 +179,8 @@ in shift at the fast corner could not both be met on these pins (flow run
 35: 0.15 ns of the bound left at slow, -0.054 ns of hold at fast). The four
 register names are the chains' first flops as stitched
 (``scan_chains.txt``); a name that matches nothing fails sign-off's
-``sdc`` check.
+``sdc`` check, and the ECO's scan session stops when the names differ from
+the stitch's first flops.
 
 The flow's stages read ``func.sdc`` alone, so they keep the bound on these
 pins; only the ECO's last session (section 4.4) and sign-off read

@@ -47,40 +47,66 @@ from the whole run (244a952). The synthesized netlist has 40,981 cells
 and mutants pass with the six known survivors.
 
 Release 1.5 (flow run 36, below) is a layout of the earlier RTL and keeps
-its defects. The layout of the current RTL reaches the ECO's third
-functional round, whose closure check stops it (`runs/46_layout.rst`):
+its defects. The layout of the current RTL reaches the end of the ECO's
+third functional round, whose closure check still stops it
+(`runs/48_layout.rst`, `runs/46_layout.rst`):
 
-- Runs 42 and 43 stopped in the routing stage (GRT-0232 and DPL-0036,
-  mended by c8e8e78 and 15f499a). Run 44's first functional ECO round then
-  crashed in the antenna repair: the repair names its diodes from the
-  first free number once per session, and the routing stage's diode retry
-  had left a gap in the numbering. Each ECO session now numbers the diodes
-  from 1 without a gap first (a7fbc51), and run 46 passed that round.
-- The third round's levelling now also moves a late clock gate onto an
-  earlier net of the ungated core tree (4dd8b8f). On the current RTL the
-  core clock then came out at 2.498 to 3.224 ns at slow once routed and
-  extracted (0.726 ns against the closure target of 0.5 ns and the limit
-  of 0.6 ns), with hold +0.032 ns (target 0.05 ns); the estimate before
-  routing had read 0.576 ns. The check stopped the stage (run 46, and run
-  47 through `make`).
-- For figures only, run 46's scan session, finish stage and `make signoff`
-  then ran by hand on that missed database. The sign-off command's
-  verdict: SIGNOFF FAIL, 27 checks passed, slack failed on one endpoint
-  (hold in scan shift at the fast corner, -0.083 ns, from `rx_velocity[2]`
-  to a persistence register's scan data pin, which the scan session left
-  with RSZ-0064), routing open on the top_layer 'tool:' row. Power and IR
-  at the peak window pass: 162.2 mW at typical, drops of 0.57% on VDD and
-  1.03% on VSS (1.6% allowed).
-  This database is not a release.
+- Runs 42 to 46 passed the routing stage's and the ECO's crashes
+  (GRT-0232, DPL-0036, and the antenna repair's diode numbering, mended by
+  c8e8e78, 15f499a and a7fbc51).
+- The third round's levelling judged its passes on changed nets that read
+  as bare pin loads: `read_spef` drops the placement estimates of the nets
+  that its file does not name. The third round and the scan session now
+  estimate those nets again after each extraction, and the levelling
+  estimates each net that it changes (06ac8c1). With that, and with the
+  steps added since (early registers grouped on buffers of their own, late
+  registers moved within their branch, leaves read again before each step;
+  5556f38 to c123362), run 56 levelled the core clock to 2.647 to 3.107 ns
+  at slow once routed and extracted (0.460 ns against the target of
+  0.5 ns), with setup +0.129 ns, and missed hold at the fast corner by
+  0.005 ns (+0.045 ns) and left one antenna net. 3d37625 repairs hold
+  there to 0.15 ns and adds a third antenna pass; with it, run 57 met
+  every target of the third round: core clock 2.649 to 3.081 ns (0.432
+  ns), setup +0.147 ns, hold +0.083 ns, no router violation and no
+  antenna net left.
+- `constraints/func_scan.sdc` named release 1.5's first flops for three of
+  the four scan chains, so the scan session bounded the real first flops'
+  scan data pins in shift and could not repair their hold (RSZ-0064 in
+  run 46). It names the current ones, and the scan session checks the list
+  against `scan_chains.txt` (06ac8c1); run 56's scan session then met its
+  hold margin with 16 hold buffers and no delay cell.
+- For figures only, run 56's scan session (which missed its own hold
+  target in shift, +0.004 ns against 0.05 ns) and `make signoff` then ran
+  by hand on its missed third-round result. The sign-off command's
+  verdict: SIGNOFF FAIL, 26 checks passed. Slack passes all 39 items
+  (setup +0.130 ns at slow; hold +0.058 ns in operation and +0.004 ns in
+  shift at fast); clocks fail on clock-pin slew at typical (317 ps against
+  150 ps, 9 of 4,617 pins); electrical fails on one SRAM data input's slew
+  at slow (0.645 against 0.595 ns, from a buffer about 400 um away); routing is
+  open on the top_layer 'tool:' row. Power (165.7 mW at typical in the
+  peak window), IR (0.58% on VDD, 1.02% on VSS), DRC, LVS, antenna,
+  gatesim and mutants pass, and so do the own checks, the clock tree
+  among them (3.106 ns insertion, 0.457 ns skew at slow). The clock-pin
+  slew misses come from the levelling's late-register step: it moved
+  three persistence write-data registers onto a mid-tree net of the
+  write clock, at the far end of its 385 um wire, and it does not check
+  slew. The same levelling stands in run 57, whose scan session (at
+  1535e84, hold repaired to 0.15 ns in shift) met its own targets as well
+  (hold +0.078 ns in shift at fast); run 57's `make signoff` had not
+  finished when this was written (`runs/48_layout.rst`).
 
 Run 47, `make signoff` from an empty build folder (at a7fbc51 up to the
 routing stage, 5ec322f from the ECO on, on 7 pinned cores with 8
 threads), wrote the same results as runs 43, 44 and 46 at every stage
 from the netlist through the ECO's third round, byte for byte
-(`runs/47_stage_hashes.txt`), and stopped on the same closure miss. CI
-compares the stages up to scan stitching with run 43's checksums, which
-run 47 repeats. On an AMD EPYC host ebc1d49 had also rebuilt runs 38 and
-40 (Intel Xeon) through the ECO's second functional round (run 45).
+(`runs/47_stage_hashes.txt`). Runs 48 to 57 start from that second
+round's result, which no later commit changes (the first two rounds read
+nothing that changed), and run the third round and the scan session by
+hand with each commit's `flow/eco.tcl`, as `make` runs them; no `make
+signoff` from an empty folder has run since. CI compares the stages up to
+scan stitching with run 43's checksums. On an AMD EPYC host ebc1d49 had
+also rebuilt runs 38 and 40 (Intel Xeon) through the ECO's second
+functional round (run 45).
 
 No release has been built by the repeatable flow, so a receiving team
 cannot rebuild any release, and the mended RTL has no closed layout.
@@ -209,7 +235,7 @@ folder, stages at 359285a, sign-off at cd84ac4; run 37's are the same).
 They belong to release 1.5, a layout of the RTL before the changes under
 Status; the rows that the current RTL has measured give its figure as
 well. Power and IR were judged over the whole workload run then; sign-off
-now judges the peak window, whose figures are run 46's, in the second
+now judges the peak window, whose figures are run 56's, in the second
 table.
 
 | Target | Limit | Result | Source |
@@ -242,38 +268,50 @@ table.
 | Scan enables held at 0 in operation (proof of `func_scan.sdc`) | every SCE pin | 4,673 of 4,673 | `flow/checks/scan_enable.py` |
 | Rebuild: stage results equal to the release's record | every stage | not met for release 1.5; the repeatable flow met it through routing (runs 38 and 39) and through the ECO's third round (runs 40 and 41, which missed its closure check; not a release) | `make stage_hashes REFERENCE=...` |
 
-The current RTL's figures, from flow run 46's diagnostic layout (stages
-through the ECO's second round by `make` at a7fbc51, the third round by
-hand at 4dd8b8f, whose closure check missed; the scan session by hand on
-its saved result, then `make signoff`; not a release). `runs/routed_46.png`
-shows it.
+The current RTL's figures, from flow run 56's diagnostic layout (stages
+through the ECO's second round by `make` at a7fbc51, the third round and
+the scan session by hand at c123362, both of which missed their hold
+targets; then `make signoff`; not a release).
 
-| Target | Limit | Run 46 | Source |
+| Target | Limit | Run 56 | Source |
 | --- | --- | --- | --- |
-| Setup, extracted, func | 0 | +0.111 ns (slow) | signoff `slack` |
-| Hold, extracted, func | 0 | +0.123 / +0.076 / +0.033 ns (slow / typical / fast) | signoff `slack` |
-| Hold, extracted, shift | 0 | +0.123 / +0.021 / **-0.083** ns (slow / typical / fast), 1 endpoint | signoff `slack` |
-| Link port registers, shift | within 0.6 ns of their mean | 0.587 ns (slow) | signoff `clocks` |
-| Core clock spread, slow | 0.6 ns (ECO closure target 0.5 ns) | **0.726 ns** (2.498 to 3.224 ns, third round's closure check) | `flow/eco.tcl` |
-| Power at the peak window | estimated 100 to 150 mW | 162.2 mW (typical; pads 77.1 mW, core and macros 85.0 mW) | signoff `power` |
-| Static IR drop, VDD / VSS, peak window | 1.6% | 0.57% / 1.03% | signoff `ir` |
+| Setup, extracted, func | 0 | +0.130 ns (slow) | signoff `slack` |
+| Hold, extracted, func | 0 | +0.237 / +0.121 / +0.058 ns (slow / typical / fast) | signoff `slack` |
+| Hold, extracted, shift | 0 (ECO target 0.05 ns) | +0.237 / +0.120 / +0.004 ns (slow / typical / fast) | signoff `slack` |
+| Link port registers, shift | within 0.6 ns of their mean | 0.565 ns (slow) | signoff `clocks` |
+| Clock-pin slew, typical | 150 ps | **317 ps**, 9 of 4,617 pins | signoff `clocks` |
+| Slew at pins, slow | Liberty limits | **0.645 ns** at a frame-store SRAM's `A_DIN[7]` (0.595 allowed) | signoff `electrical` |
+| Core clock insertion / skew, slow | 3.5 ns / 0.6 ns (ECO target 0.5 ns) | 3.106 / 0.457 ns (typical 2.053 / 0.366, fast 1.445 / 0.284) | `flow/checks/clock_tree.py` |
+| Power at the peak window | estimated 100 to 150 mW | 165.7 mW (typical; clock 28.8, pads 77.1, macros 24.0 mW) | signoff `power` |
+| Static IR drop, VDD / VSS, peak window | 1.6% | 0.58% / 1.02% | signoff `ir` |
 | Bench on RTL and netlists | all pass | pass (16 of 16; gatesim 22 of 22) | signoff `bench`, `gatesim` |
 | DRC, LVS, antenna | clean | pass, pass, pass | signoff `drc`, `lvs`, `antenna` |
-| Rebuild from an empty folder | every stage equal | equal from the netlist through the ECO's third round (run 47) | `make stage_hashes REFERENCE=...` |
+| Rebuild from an empty folder | every stage equal | equal from the netlist through the ECO's second round (run 47); the third round and the scan session by hand since | `make stage_hashes REFERENCE=...` |
 
 ## Open items and what limits them
 
-- **No closed layout of the current RTL.** The ECO's third round misses
-  its closure targets: core clock spread 0.726 ns at slow once routed
-  (target 0.5 ns, own check's limit 0.6 ns) and hold +0.032 ns (target
-  0.05 ns), runs 46 and 47. The levelling reads each pass on estimates in
-  which a changed pin takes its driver's arrival; once routed the late end
-  came 0.23 ns after the estimate, on the first round's reach buffers, and
-  which changed nets carry it has not been read. On run 46's missed
-  database the scan session then left hold in shift at -0.083 ns with
-  RSZ-0064 (51 hold buffers, 2 delay cells). Sign-off of the mended
-  transmit link, soft reset and `spi_cs_n` timing waits for a closed
-  layout (`runs/46_layout.rst`).
+- **No closed layout of the current RTL.** The ECO's third round stops
+  on its own closure check. Run 56 met its spread (0.460 ns, target
+  0.5 ns) and setup, and missed hold at fast (+0.045 ns, target 0.05 ns)
+  and one antenna net; run 57 (3d37625, scan session at 1535e84) met
+  every ECO closure target. What sign-off still fails on run 56's
+  diagnostic layout, with the same levelling, the ECO's closure checks do
+  not read: clock-pin slew (the late-register step moves registers to the
+  far end of a long tree net without checking slew) and one SRAM input's
+  slew. The levelling reads
+  changed clock nets by their placement estimate, which came out short of
+  the routed wire (0.30 against 0.48 pF on a persistence clock net in run
+  55, so the late end came 0.06 to 0.13 ns after the levelling's figure);
+  the aim of 0.40 ns absorbs it only in part. The session does not repair
+  and route again when it misses a target; it stops. Sign-off of the
+  mended transmit link, soft reset and `spi_cs_n` timing, and of power and
+  IR at the peak window on a release, waits for a closed layout
+  (`runs/48_layout.rst`).
+- **First two functional rounds read bare pin loads.** The estimate of
+  nets without wires after each extraction serves the third round and the
+  scan session only, so that the first two rounds' results stay those of
+  runs 46 and 47; those rounds still repair on changed nets that read as
+  bare pin loads until their own routes.
 - **No rebuildable release.** Release 1.5's layout came from a global
   placement that no run repeats, and it carries the defects mended since;
   the repeatable flow has not completed `make signoff`. It repeats byte
@@ -281,8 +319,9 @@ shows it.
   and 47) and across processor kinds through the second (run 45). Until a
   release is built, the base of a metal revision is missing.
 - **ECO run time.** The ECO's first and second functional rounds took 75
-  and 55 minutes in run 46 on 7 cores at 8 threads, and the third 35, so
-  that `make signoff` from an empty folder takes about 6 hours.
+  and 55 minutes in run 46 on 7 cores at 8 threads; the third took 45 to
+  50 minutes in runs 55 and 56 and the scan session about 30, so that
+  `make signoff` from an empty folder takes about 6 to 7 hours.
 - **Closure from release 1.5's rebuilt start.** On run 40's second-round
   database the levelling with the gate step reached 0.484 ns before
   routing (0.940 ns without it) and 0.845 ns once routed, with hold
