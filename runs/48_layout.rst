@@ -7,7 +7,7 @@ Runs 48 to 56: the levelling reads its changed nets, and the scan data exception
 
 Every run below is on a host that reports an AMD EPYC processor with 15
 cores, 8 threads each, each run pinned to 7 cores of its own; short STA
-sessions for the readings in section 3 shared the fifteenth core. Each
+sessions for the readings in section 3 ran on the fifteenth core. Each
 starts from the ECO's second functional round as ``make`` wrote it at
 a7fbc51 in runs 46 and 47 (``5_2_eco_second.odb``, sha256 9cc4525e...,
 equal in both folders), and runs the ECO's third session, by hand with
