@@ -263,9 +263,38 @@ buffers and 179 group buffers.
 
 Run 57's scan session, at 1535e84 (hold repaired to 0.15 ns in shift),
 met its closure targets: hold +0.078 ns in shift at fast, setup +3.126 ns,
-no router violation, no antenna net left. Its ``make signoff`` had not
-finished when this record was written; the levelling it carries is run
-56's, so the clock-pin slew above is expected there too.
+no router violation, no antenna net left. ``make signoff`` on it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cfp_chip (not signed off): 26 passed; failed: slack, clocks;
+     open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+   slack      38 of 39: setup func slow -0.9592 ns, rx_velocity[1] to
+              u_core/u_rx_link/capture_velocity[1] D, 1 of 9914 endpoints;
+              hold func fast +0.080 ns, shift fast +0.078 ns
+   clocks     11 of 13: slew at typical 228.92 ps (150 allowed) at
+              u_core/u_persist/write_data[27] CLK, 11 of 4617 pins over;
+              port skew in shift 0.568 ns
+   electrical 19 of 19
+   power      166.1 mW at typical in the peak window (clock 28.8 mW)
+   ir         VDD 0.580%, VSS 1.025%
+   routing    5 of 6: top_layer, the 'tool:' row
+   drc, lvs, antenna, gatesim, mutants and the rest: pass
+   own checks: clock tree PASS (slow 3.079 / 0.431, typical 2.009 / 0.323,
+   fast 1.404 / 0.244 ns); the others PASS
+
+The setup miss is new against run 56 (+0.130 ns). Its path at slow:
+after the pad (5.84 ns) come three delay cells, a buffer and a fourth
+delay cell on the stem that the receive capture register shares with
+chain 1's scan data pin, a buffer, and five more delay cells in front of
+the capture register, arriving at 13.24 ns. ``rx_velocity[1]`` is chain
+1's scan input, and the capture register is one of the 431 registers
+below the link clock's mux whose D pins the scan session repairs in
+shift; at 0.15 ns that repair took the path past the receive input's
+budget in operation, which the scan session does not read. The SRAM
+input's slew of run 56 did not recur. The clock-pin slew did, from the
+same levelling.
 
 6 Open
 ======
@@ -275,6 +304,9 @@ finished when this record was written; the levelling it carries is run
   net's pins, and the third round's and the scan session's closure checks
   must read slew at every pin, clock pins against the 150 ps limit at
   typical; neither is done.
+- The scan session's hold repair must keep operation's setup on the
+  receive inputs that are also scan inputs (run 57), and its closure check
+  must read it.
 - The sessions still stop instead of repairing again when they miss a
   target; run 57 met them through larger repair margins and a third
   antenna pass, not through an iteration.

@@ -60,7 +60,7 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 48    ``48_layout.rst``            ECO third       +0.063 ns   n/a        +0.094 ns  n/a       0      2.62 mm2
 55    ``48_layout.rst``            ECO third       +0.134 ns   n/a        +0.058 ns  n/a       0      2.64 mm2
 56    ``48_layout.rst``            ECO third       +0.129 ns   n/a        +0.045 ns  n/a       0      2.64 mm2
-57    ``48_layout.rst``            ECO scan        +0.147 ns   n/a        +0.083 ns  n/a       0      2.65 mm2
+57    ``48_layout.rst``            sign-off        -0.959 ns   n/a        +0.078 ns  n/a       0      2.65 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -140,6 +140,7 @@ same stop.
 Runs 48 to 57 ran the third round, and runs 56 and 57 the scan session
 and sign-off as well, by hand from runs 46 and 47's second-round result; their
 WNS and hold are the third session's extracted figures, and the stop of
-each is its closure check (``48_layout.rst``). Runs 50 to 54 were trials
+each is its closure check (``48_layout.rst``); run 57's figures are
+its sign-off's, whose verdict was SIGNOFF FAIL (slack and clocks). Runs 50 to 54 were trials
 that stopped or were stopped before their closure check, and are listed
 there only.

@@ -92,8 +92,15 @@ third functional round, whose closure check still stops it
   write clock, at the far end of its 385 um wire, and it does not check
   slew. The same levelling stands in run 57, whose scan session (at
   1535e84, hold repaired to 0.15 ns in shift) met its own targets as well
-  (hold +0.078 ns in shift at fast); run 57's `make signoff` had not
-  finished when this was written (`runs/48_layout.rst`).
+  (hold +0.078 ns in shift at fast). Run 57's `make signoff`: SIGNOFF
+  FAIL, 26 checks passed; clocks fail on clock-pin slew (229 ps at
+  typical, 11 pins), and slack fails on one endpoint, setup in operation
+  at slow -0.959 ns from `rx_velocity[1]` to its receive capture register:
+  the scan session's hold repair at 0.15 ns put delay cells on that input,
+  which is also chain 1's scan input, and the session reads setup in shift
+  only. Electrical, power (166.1 mW), IR (0.58% / 1.02%), DRC, LVS and the
+  own checks pass (clock tree 3.079 / 0.431 ns at slow)
+  (`runs/48_layout.rst`).
 
 Run 47, `make signoff` from an empty build folder (at a7fbc51 up to the
 routing stage, 5ec322f from the ECO on, on 7 pinned cores with 8
@@ -294,11 +301,12 @@ targets; then `make signoff`; not a release).
   on its own closure check. Run 56 met its spread (0.460 ns, target
   0.5 ns) and setup, and missed hold at fast (+0.045 ns, target 0.05 ns)
   and one antenna net; run 57 (3d37625, scan session at 1535e84) met
-  every ECO closure target. What sign-off still fails on run 56's
-  diagnostic layout, with the same levelling, the ECO's closure checks do
-  not read: clock-pin slew (the late-register step moves registers to the
-  far end of a long tree net without checking slew) and one SRAM input's
-  slew. The levelling reads
+  every ECO closure target. What sign-off still fails on runs 56 and 57
+  the ECO's closure checks do not read: clock-pin slew (the late-register
+  step moves registers to the far end of a long tree net without checking
+  slew), one SRAM input's slew (run 56), and setup in operation after the
+  scan session's hold repair on a receive input that is also a scan input
+  (run 57, -0.959 ns). The levelling reads
   changed clock nets by their placement estimate, which came out short of
   the routed wire (0.30 against 0.48 pF on a persistence clock net in run
   55, so the late end came 0.06 to 0.13 ns after the levelling's figure);
