@@ -294,7 +294,8 @@ below the link clock's mux whose D pins the scan session repairs in
 shift; at 0.15 ns that repair took the path past the receive input's
 budget in operation, which the scan session does not read. The SRAM
 input's slew of run 56 did not recur. The clock-pin slew did, from the
-same levelling.
+same levelling. ``runs/routed_57.png`` is run 57's routed die, drawn by
+``make image_routed`` (``flow/image.tcl``) with the cell density.
 
 6 Open
 ======
