@@ -77,6 +77,12 @@ set closure_misses {}
 array set closure_setup {third 0.03 scan 0.0}
 array set closure_hold  {third 0.05 scan 0.05}
 set closure_spread 0.50
+# Clock pin slew at the slow corner. Sign-off holds clock pins to 150 ps at
+# the typical corner, which these sessions do not load; flow run 57's clock
+# pins read 0.71 to 0.85 times their slow-corner slew there, so that 0.22 ns
+# at slow catches its misses (0.26 to 0.27 ns at slow) but not a pin
+# between about 0.18 and 0.22 ns, which only sign-off then shows.
+set closure_clock_slew 0.22
 
 # The worst slack over all path groups and both loaded corners; no path
 # at all stops the stage.
@@ -915,9 +921,67 @@ if {$mode in {shift scan}} {
     set_max_delay $bound -ignore_clock_latency -from [get_ports $rx_names] -to $core_registers
     puts [format "shift: receive inputs to %d core registers bounded to %.3f ns from the tester's delay (%.3f - %.3f + %.3f), %d registers left out (func_scan.sdc)" \
       [llength $core_registers] $bound $crossing_bound $rx_delay $tester_delay [dict size $scan_heads]]
+
+    # The receive inputs' paths to the link registers are port paths in
+    # operation, where they bind setup; each takes a maximum delay here that
+    # leaves it the slack that the third round found in operation (see the
+    # end of this file). A probe bound of 50 ns gives each path's offset.
+    set port_file $::env(RESULTS_DIR)/5_2_eco_third_port_setup.txt
+    if {![file exists $port_file]} {
+      error "shift: no $port_file from the third round"
+    }
+    set handle [open $port_file]
+    set port_bounds {}
+    while {[gets $handle line] >= 0} {
+      if {[string trim $line] == ""} {
+        continue
+      }
+      if {![regexp {^(\S+) (\S+) (-?[0-9]+\.[0-9]+)$} $line -> port pin func_slack]} {
+        error "shift: unread line in $port_file: $line"
+      }
+      if {[llength [get_ports -quiet $port]] != 1 || [llength [get_pins -quiet $pin]] != 1} {
+        error "shift: $port or $pin from $port_file is not in the design"
+      }
+      lappend port_bounds [list $port $pin $func_slack]
+    }
+    close $handle
+    if {[llength $port_bounds] == 0} {
+      error "shift: $port_file lists no receive path"
+    }
+    foreach entry $port_bounds {
+      lassign $entry port pin func_slack
+      set_max_delay 50 -ignore_clock_latency -from [get_ports $port] -to [get_pins $pin]
+    }
+    set port_values {}
+    foreach entry $port_bounds {
+      lassign $entry port pin func_slack
+      set path [find_timing_paths -from [get_ports $port] -to [get_pins $pin] -path_delay max]
+      if {[llength $path] != 1} {
+        error "shift: no path from $port to $pin"
+      }
+      set value [expr {50 - [get_property $path slack] + $func_slack}]
+      set_max_delay $value -ignore_clock_latency -from [get_ports $port] -to [get_pins $pin]
+      lappend port_values $value
+    }
+    foreach entry $port_bounds {
+      lassign $entry port pin func_slack
+      set path [find_timing_paths -from [get_ports $port] -to [get_pins $pin] -path_delay max]
+      set slack [get_property $path slack]
+      if {abs($slack - $func_slack) > 0.005} {
+        error [format "shift: %s to %s reads %.3f ns of setup under its bound, not %.3f" $port $pin $slack $func_slack]
+      }
+    }
+    puts [format "shift: %d receive paths to link registers bounded to their setup in operation (%.3f to %.3f ns)" \
+      [llength $port_bounds] [tcl::mathfunc::min {*}$port_values] [tcl::mathfunc::max {*}$port_values]]
     report_worst_slack -max
   }
-  repair_timing -hold -hold_margin $hold_margin($mode) -max_buffer_percent 5
+  # In the scan session the hold repair keeps 0.1 ns of setup, which the
+  # bounds above make setup in operation on the receive paths.
+  if {$mode == "scan"} {
+    repair_timing -hold -hold_margin $hold_margin($mode) -setup_margin 0.1 -max_buffer_percent 5
+  } else {
+    repair_timing -hold -hold_margin $hold_margin($mode) -max_buffer_percent 5
+  }
   settle
   # The last session must meet its hold margin by the repair alone: an
   # endpoint that the repair leaves short (RSZ-0064) is a closure miss,
@@ -1399,6 +1463,16 @@ if {$repairs} {
     # (3.241 against 3.134 ns) and the earliest 0.002 ns.
     set level_spread 0.40
     set level_passes 4
+    # Slew at a moved register's clock pin, and at every register clock pin
+    # of the net that it joins, on that net's placement estimate at the
+    # slow corner. Sign-off holds clock pins to 150 ps at the typical
+    # corner; flow run 57's register clock pins read 0.71 to 0.85 times
+    # their slow-corner slew there, and its moved nets' routed wires came
+    # up to 1.6 times their estimate (a persistence tree net, 0.48 against
+    # 0.30 pF in flow run 55). Its late-register moves, judged without a
+    # slew rule, left 11 pins at 190 to 271 ps at slow and up to 229 ps at
+    # typical once routed.
+    set level_clock_slew 0.10
     set level_master sg13g2_buf_8
 
     # Clock pins of the registers that only the core clock reaches, as the
@@ -1943,11 +2017,36 @@ if {$repairs} {
       # those, the latest is taken. The register's inputs keep a setup
       # margin of the move and 0.1 ns more, and
       # the move is undone where the register or the new net's latest
-      # register comes out past the aim; a buffer left with no load goes.
+      # register comes out past the aim, or where a register clock pin of
+      # the new net reads more slew than level_clock_slew; a buffer left
+      # with no load goes.
       # In flow run 48's trials the
       # latest register (a persistence register on a reach buffer of the
       # first round, 470 um from the next tree buffer up) stood 0.04 ns
       # after all others.
+      # The worst slew at the slow corner among the register and macro
+      # clock pins of a net; loads that are buffers are left out.
+      proc register_clock_slew {net} {
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[regexp {^sg13g2_(buf|inv)_|lgcp} [[$inst getMaster] getName]]} {
+            continue
+          }
+          set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+          set slew [get_property $pin slew_max]
+          if {$slew == ""} {
+            error "clock pin [get_full_name $pin] has no slew"
+          }
+          if {$slew > $worst} {
+            set worst $slew
+          }
+        }
+        return $worst
+      }
       proc branch_root {net} {
         set seen 0
         while {$net != "NULL" && $seen < 64} {
@@ -2058,12 +2157,14 @@ if {$repairs} {
         estimate_wires [list $best $current]
         set after [get_property $pin arrival_max_rise]
         set after_move [expr {[llength $existing] ? [tcl::mathfunc::max {*}[arrivals_of $existing]] : 0}]
-        if {$after > $aim || ($after_move > $before_move + 0.002 && $after_move > $aim)} {
+        set slew_move [register_clock_slew $best]
+        if {$after > $aim || ($after_move > $before_move + 0.002 && $after_move > $aim) ||
+            $slew_move > $level_clock_slew} {
           $clock_pin disconnect
           $clock_pin connect $current
           estimate_wires [list $best $current]
-          puts [format "%s: late at %.3f ns, but a move onto %s gives %.3f ns and its latest register %.3f ns, undone" \
-            $name $late [$best getName] $after $after_move]
+          puts [format "%s: late at %.3f ns, but a move onto %s gives %.3f ns, its latest register %.3f ns and a clock pin slew of %.3f ns, undone" \
+            $name $late [$best getName] $after $after_move $slew_move]
           continue
         }
         puts [format "%s: late at %.3f ns, moved onto %s, now %.3f ns" $name $late [$best getName] $after]
@@ -2616,6 +2717,42 @@ if {$routes} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Setup in operation of the receive inputs' paths to the link registers,
+# for the scan session: shift times the same paths from the tester's delay
+# against the scan clock, 9.3 ns looser at slow (flow run 57's third round:
+# 9.320 ns on each of the 33 paths), so that its hold repair, which reads
+# setup only in the loaded mode, put three delay cells on the stem from
+# rx_velocity[1]'s pad, which also leads to a chain's first scan data pin,
+# and left 1.509 ns of setup in operation at -0.959 ns at sign-off. The
+# scan session bounds each path to the slack listed here.
+if {$mode == "third"} {
+  set handle [open [file dirname $::env(SDC_FILE)]/func.sdc]
+  set func_text [read $handle]
+  close $handle
+  if {![regexp {set rx_inputs \[get_ports \{([^\}]+)\}\]} $func_text -> rx_names]} {
+    error "third: the receive inputs were not found in func.sdc"
+  }
+  set link_registers [registers_below [[[$block findInst u_core/u_link_clock_mux/u_mux] findITerm X] getNet]]
+  set port_lines {}
+  foreach path [find_timing_paths -from [get_ports $rx_names] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [get_property $pin name] != "D" ||
+        ![dict exists $link_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    lappend port_lines [format "%s %s %.4f" [get_full_name [get_property $path startpoint]] \
+      [get_full_name $pin] [get_property $path slack]]
+  }
+  if {[llength $port_lines] < [llength [get_ports $rx_names]]} {
+    error "third: [llength $port_lines] receive paths to link registers found for [llength [get_ports $rx_names]] receive inputs"
+  }
+  set handle [open $::env(RESULTS_DIR)/5_2_eco_third_port_setup.txt w]
+  puts $handle [join [lsort $port_lines] \n]
+  close $handle
+  puts "third: setup in operation of [llength $port_lines] receive paths to link registers written for the scan session"
+}
+
 # ------------------------------------------------------------------------------
 # Closure check
 # ------------------------------------------------------------------------------
@@ -2629,6 +2766,36 @@ if {$routes} {
 # the clock-tree check counts them. A miss stops the stage with an error, after a copy of the session's
 # database is saved as *_missed.odb for inspection; make then removes the
 # stage's own result (.DELETE_ON_ERROR), so that no later step reads it.
+# The worst slew at the slow corner among the clock pins of the registers,
+# latches and macros, and its pin.
+proc worst_clock_pin_slew {} {
+  set worst 0.0
+  set where {}
+  set pins [all_registers -clock_pins]
+  if {[llength $pins] < 1000} {
+    error "closure: only [llength $pins] register clock pins found"
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+    foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+      set pin [get_pins -quiet [get_full_name $cell]/$name]
+      if {[llength $pin] == 1} {
+        lappend pins $pin
+      }
+    }
+  }
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew == ""} {
+      error "closure: clock pin [get_full_name $pin] has no slew"
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set where [get_full_name $pin]
+    }
+  }
+  return [list $worst $where]
+}
+
 proc router_violations {report} {
   if {![file exists $report]} {
     error "closure: no router report $report"
@@ -2662,6 +2829,18 @@ if {$routes && [info exists closure_setup($mode)]} {
   }
   if {$hold < $closure_hold($mode)} {
     lappend closure_misses [format "hold %.3f ns, target %.3f ns" $hold $closure_hold($mode)]
+  }
+  set electrical [electrical_violators]
+  puts "closure: [llength $electrical] pins over their slew or load limit at either corner"
+  if {[llength $electrical] > 0} {
+    lappend closure_misses "[llength $electrical] pins over their slew or load limit ([lrange $electrical 0 4])"
+  }
+  lassign [worst_clock_pin_slew] clock_slew clock_slew_pin
+  puts [format "closure: worst clock pin slew %.3f ns at slow, %s (target %.3f)" \
+    $clock_slew $clock_slew_pin $closure_clock_slew]
+  if {$clock_slew > $closure_clock_slew} {
+    lappend closure_misses [format "clock pin slew %.3f ns at %s, target %.3f ns" \
+      $clock_slew $clock_slew_pin $closure_clock_slew]
   }
   if {$mode == "third"} {
     lassign [spread_with_spares [core_sinks]] lo hi
