@@ -276,13 +276,13 @@ run (the gapless frames at link rate with persistence on), which the run
 marks with ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` (436.2 to
 556.2 us).
 
-At that window, on the layout of flow run 56 (the current RTL, a database
+At that window, on the layout of flow run 58 (the current RTL, a database
 that missed the ECO's closure targets and is not a release), the power
-check gives 165.7 mW at the typical corner: clock network 28.8 mW,
-sequential cells 19.5 mW, combinational cells 16.3 mW, SRAM macros
+check gives 166.2 mW at the typical corner: clock network 28.9 mW,
+sequential cells 19.5 mW, combinational cells 16.7 mW, SRAM macros
 24.0 mW and pad cells 77.1 mW. The core cells and macros thus take
-88.6 mW, about 74 mA from VDD. The static
-drop at that power is 6.96 mV (0.58%) on VDD and 12.3 mV (1.02%) on VSS,
+89.1 mW, about 74 mA from VDD. The static
+drop at that power is 6.96 mV (0.58%) on VDD and 12.3 mV (1.03%) on VSS,
 within 1.6% on both rails, and so within 2% at 1.25 times the power. The
 activity comes from a simulation without cell delays, so glitch power is
 not included.

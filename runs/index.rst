@@ -61,6 +61,7 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 55    ``48_layout.rst``            ECO third       +0.134 ns   n/a        +0.058 ns  n/a       0      2.64 mm2
 56    ``48_layout.rst``            ECO third       +0.129 ns   n/a        +0.045 ns  n/a       0      2.64 mm2
 57    ``48_layout.rst``            sign-off        -0.959 ns   n/a        +0.078 ns  n/a       0      2.65 mm2
+58    ``58_layout.rst``            sign-off        +0.140 ns   n/a        +0.088 ns  n/a       0      2.65 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -144,3 +145,8 @@ each is its closure check (``48_layout.rst``); run 57's figures are
 its sign-off's, whose verdict was SIGNOFF FAIL (slack and clocks). Runs 50 to 54 were trials
 that stopped or were stopped before their closure check, and are listed
 there only.
+Run 58 ran the third round and, on its result that missed the spread
+target, the scan session and sign-off by hand from the same second-round
+result (``58_layout.rst``); its figures are its sign-off's, whose verdict
+was SIGNOFF FAIL on slack alone: hold in shift at fast, -0.111 ns, one
+endpoint (the table's hold is operation's).

@@ -101,12 +101,30 @@ third functional round, whose closure check still stops it
   only. Electrical, power (166.1 mW), IR (0.58% / 1.02%), DRC, LVS and the
   own checks pass (clock tree 3.079 / 0.431 ns at slow)
   (`runs/48_layout.rst`).
+- a056801 mends both causes and makes the closure checks read them: a
+  late-register move stands only where the new net's register clock pins
+  keep 0.10 ns of slew at slow on their estimate; the third round writes
+  each receive path's setup in operation and the scan session bounds those
+  paths to it, so that its hold repair keeps it; and the closure checks of
+  both sessions stop on pins over their slew or load limits and on clock
+  pins over 0.22 ns at slow. Run 58, at that commit, from the same
+  second-round result (`runs/58_layout.rst`): without the refused moves
+  the levelling ended at 0.495 ns on its estimate and 0.595 ns routed, and
+  the third round stopped on its spread target of 0.5 ns (setup +0.137 ns,
+  hold +0.088 ns, no pin over its limits, worst clock pin 0.205 ns at
+  slow). Its scan session, on that saved result, kept the receive paths'
+  setup and put its delay cell for chain 1's first scan data pin after the
+  stem's fork, but the routed wire from that cell read 0.26 ns short of
+  its estimate: hold -0.111 ns in shift at fast, a closure miss. `make
+  signoff` on it, for figures only: SIGNOFF FAIL on slack alone, that one
+  endpoint; clocks (clock-pin slew at typical among them), electrical and
+  setup in operation (+0.140 ns; receive capture registers +0.205 ns) pass.
 
 Run 47, `make signoff` from an empty build folder (at a7fbc51 up to the
 routing stage, 5ec322f from the ECO on, on 7 pinned cores with 8
 threads), wrote the same results as runs 43, 44 and 46 at every stage
 from the netlist through the ECO's third round, byte for byte
-(`runs/47_stage_hashes.txt`). Runs 48 to 57 start from that second
+(`runs/47_stage_hashes.txt`). Runs 48 to 58 start from that second
 round's result, which no later commit changes (the first two rounds read
 nothing that changed), and run the third round and the scan session by
 hand with each commit's `flow/eco.tcl`, as `make` runs them; no `make
@@ -242,7 +260,7 @@ folder, stages at 359285a, sign-off at cd84ac4; run 37's are the same).
 They belong to release 1.5, a layout of the RTL before the changes under
 Status; the rows that the current RTL has measured give its figure as
 well. Power and IR were judged over the whole workload run then; sign-off
-now judges the peak window, whose figures are run 56's, in the second
+now judges the peak window, whose figures are run 58's, in the second
 table.
 
 | Target | Limit | Result | Source |
@@ -275,46 +293,52 @@ table.
 | Scan enables held at 0 in operation (proof of `func_scan.sdc`) | every SCE pin | 4,673 of 4,673 | `flow/checks/scan_enable.py` |
 | Rebuild: stage results equal to the release's record | every stage | not met for release 1.5; the repeatable flow met it through routing (runs 38 and 39) and through the ECO's third round (runs 40 and 41, which missed its closure check; not a release) | `make stage_hashes REFERENCE=...` |
 
-The current RTL's figures, from flow run 56's diagnostic layout (stages
+The current RTL's figures, from flow run 58's diagnostic layout (stages
 through the ECO's second round by `make` at a7fbc51, the third round and
-the scan session by hand at c123362, both of which missed their hold
-targets; then `make signoff`; not a release).
+the scan session by hand at a056801, both of which missed their closure
+checks, the third on clock spread and the scan session on hold in shift;
+then `make signoff`; not a release). Its verdict: SIGNOFF FAIL, 27
+checks passed, slack failed, routing open on the 'tool:' row.
 
-| Target | Limit | Run 56 | Source |
+| Target | Limit | Run 58 | Source |
 | --- | --- | --- | --- |
-| Setup, extracted, func | 0 | +0.130 ns (slow) | signoff `slack` |
-| Hold, extracted, func | 0 | +0.237 / +0.121 / +0.058 ns (slow / typical / fast) | signoff `slack` |
-| Hold, extracted, shift | 0 (ECO target 0.05 ns) | +0.237 / +0.120 / +0.004 ns (slow / typical / fast) | signoff `slack` |
-| Link port registers, shift | within 0.6 ns of their mean | 0.565 ns (slow) | signoff `clocks` |
-| Clock-pin slew, typical | 150 ps | **317 ps**, 9 of 4,617 pins | signoff `clocks` |
-| Slew at pins, slow | Liberty limits | **0.645 ns** at a frame-store SRAM's `A_DIN[7]` (0.595 allowed) | signoff `electrical` |
-| Core clock insertion / skew, slow | 3.5 ns / 0.6 ns (ECO target 0.5 ns) | 3.106 / 0.457 ns (typical 2.053 / 0.366, fast 1.445 / 0.284) | `flow/checks/clock_tree.py` |
-| Power at the peak window | estimated 100 to 150 mW | 165.7 mW (typical; clock 28.8, pads 77.1, macros 24.0 mW) | signoff `power` |
-| Static IR drop, VDD / VSS, peak window | 1.6% | 0.58% / 1.02% | signoff `ir` |
+| Setup, extracted, func | 0 | +0.140 ns (slow); receive capture registers +0.205 ns | signoff `slack` |
+| Hold, extracted, func | 0 | +0.254 / +0.156 / +0.088 ns (slow / typical / fast) | signoff `slack` |
+| Hold, extracted, shift | 0 (ECO target 0.05 ns) | typical +0.056 ns; **-0.111 ns at fast**, `rx_velocity[1]` to chain 1's first scan data pin | signoff `slack` |
+| Link port registers, shift | within 0.6 ns of their mean | 0.557 ns (slow) | signoff `clocks` |
+| Clock-pin slew, typical | 150 ps | 146 ps (a spare flop), no pin over | signoff `clocks` |
+| Slew, capacitance, fanout | Liberty limits | no pin over at any corner | signoff `electrical` |
+| Core clock insertion / skew, slow | 3.5 ns / 0.6 ns (ECO target 0.5 ns) | 3.249 / 0.589 ns (typical 2.148 / 0.452, fast 1.517 / 0.347) | `flow/checks/clock_tree.py` |
+| Power at the peak window | estimated 100 to 150 mW | 166.2 mW (typical; clock 28.9, pads 77.1, macros 24.0 mW) | signoff `power` |
+| Static IR drop, VDD / VSS, peak window | 1.6% | 0.58% / 1.03% | signoff `ir` |
 | Bench on RTL and netlists | all pass | pass (16 of 16; gatesim 22 of 22) | signoff `bench`, `gatesim` |
 | DRC, LVS, antenna | clean | pass, pass, pass | signoff `drc`, `lvs`, `antenna` |
 | Rebuild from an empty folder | every stage equal | equal from the netlist through the ECO's second round (run 47); the third round and the scan session by hand since | `make stage_hashes REFERENCE=...` |
 
 ## Open items and what limits them
 
-- **No closed layout of the current RTL.** The ECO's third round stops
-  on its own closure check. Run 56 met its spread (0.460 ns, target
-  0.5 ns) and setup, and missed hold at fast (+0.045 ns, target 0.05 ns)
-  and one antenna net; run 57 (3d37625, scan session at 1535e84) met
-  every ECO closure target. What sign-off still fails on runs 56 and 57
-  the ECO's closure checks do not read: clock-pin slew (the late-register
-  step moves registers to the far end of a long tree net without checking
-  slew), one SRAM input's slew (run 56), and setup in operation after the
-  scan session's hold repair on a receive input that is also a scan input
-  (run 57, -0.959 ns). The levelling reads
-  changed clock nets by their placement estimate, which came out short of
-  the routed wire (0.30 against 0.48 pF on a persistence clock net in run
-  55, so the late end came 0.06 to 0.13 ns after the levelling's figure);
-  the aim of 0.40 ns absorbs it only in part. The session does not repair
-  and route again when it misses a target; it stops. Sign-off of the
-  mended transmit link, soft reset and `spi_cs_n` timing, and of power and
-  IR at the peak window on a release, waits for a closed layout
-  (`runs/48_layout.rst`).
+- **No closed layout of the current RTL.** Run 58 (a056801) is the
+  latest: its sign-off fails on one endpoint only, hold in shift at fast
+  (-0.111 ns) at chain 1's first scan data pin, and clock-pin slew, the
+  SRAM inputs' slew and setup in operation now pass. Two causes remain,
+  both between the ECO's placement estimates and its routed result, and
+  neither session repairs again on its routed result; each stops on its
+  closure check instead. (1) The levelling reads changed clock nets by
+  their placement estimate, which comes out short of the routed wire
+  (0.30 against 0.48 pF on a persistence clock net in run 55): the late
+  end came 0.06 to 0.13 ns after the levelling's figure, and with the
+  slew rule refusing the moves that run 57 made onto long persistence
+  tree nets, run 58's third round ended at 0.595 ns routed against its
+  target of 0.5 ns (sign-off's limit 0.6 ns). (2) The scan session's
+  hold repair reckons a new delay cell's output wire from placement; run
+  58's cell for that scan data pin stood halfway along a 0.10 pF wire and
+  read 0.26 ns short once routed. Next: a closure round in both sessions
+  (repair again on the extracted result, route, extract; bounded), a
+  clock-wire factor for the levelling's estimates, and delay cells for
+  scan data pins placed at the register. Sign-off of the mended transmit
+  link, soft reset and `spi_cs_n` timing, and of power and IR at the peak
+  window on a release, waits for a closed layout (`runs/58_layout.rst`,
+  `runs/48_layout.rst`).
 - **First two functional rounds read bare pin loads.** The estimate of
   nets without wires after each extraction serves the third round and the
   scan session only, so that the first two rounds' results stay those of
