@@ -159,6 +159,8 @@ through the scan session. What fails is the shift hold miss that the
 scan session's own closure check had already shown, and the core clock's
 skew passes sign-off's own-check limit by 0.011 ns only, after the third
 round's closure check had stopped on it.
+``runs/routed_58.png`` is run 58's routed die with the cell density,
+drawn by ``flow/image.tcl`` with the command of ``make image_routed``.
 
 5 Open
 ======
