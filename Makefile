@@ -20,8 +20,8 @@ STAMP_DIR          := $(abspath $(BUILD))/flow/stamps
 
 COMMON := flow/config.mk flow/setup.tcl $(SDC_FILE)
 
-# A stage that stops with an error (the ECO's closure checks among them)
-# leaves no result that a later make would take for a finished one.
+# A stage that stops with an error leaves no result that a later make would
+# take for a finished one.
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place image image_units image_routed ci check pad_order clean FORCE

@@ -72,7 +72,10 @@ finish:      $(R)/final.odb
 # The ECO repairs the routed database in five sessions, scan shift first,
 # then operation, then operation twice again, each time on the round
 # before's routed wires, and scan shift last on the third round's routed
-# wires (flow/eco.tcl); the finish stage streams its result.
+# wires (flow/eco.tcl); the finish stage streams its result. The third
+# round and the scan session write closure reports and save their results
+# whether or not they meet their closure targets, so that the flow reaches
+# sign-off; backend_checks judges the reports (flow/checks/eco_closure.py).
 $(eval $(call stamp,5_2_eco,flow/eco.tcl flow/antenna_local.tcl constraints/shift.sdc constraints/func_scan.sdc $(COMMON),$(STAMP_DIR)/5_route.sha))
 
 $(R)/5_eco.odb: $(STAMP_DIR)/5_2_eco.sha | $(R)/5_route.odb
@@ -143,4 +146,6 @@ backend_checks: $(R)/final.odb
 	$(PYTHON) $(CHECKS)/bist_netlist.py --netlist $(R)/final.v || status=1; \
 	$(PYTHON) $(CHECKS)/scan_enable.py --odb $(R)/final.odb \
 	  --sdc constraints/func.sdc --sdc constraints/func_scan.sdc || status=1; \
+	$(PYTHON) $(CHECKS)/eco_closure.py --third $(REPORTS_DIR)/5_2_eco_third_closure.txt \
+	  --scan $(REPORTS_DIR)/5_2_eco_scan_closure.txt || status=1; \
 	exit $$status

@@ -68,12 +68,24 @@ set mode $::env(ECO_MODE)
 # 0.10 ns, flow run 56's ended at +0.004 ns in shift at the fast corner.
 array set hold_margin {shift 0.05 func 0.05 second 0.05 third 0.15 scan 0.15}
 
-# Closure targets, checked on each routed session's extracted result at the
-# end of this file; a session that misses one stops the stage with an error
-# after saving its database for inspection. The targets keep a margin to
-# sign-off's limits (setup and hold 0, core clock skew 0.6 ns), so that
-# sign-off does not hinge on a few picoseconds.
-set closure_misses {}
+# Closure targets, checked on the routed and extracted result of the third
+# round and of the scan session at the end of this file. Each of the two
+# sessions writes every target, its figure and its bound to a closure
+# report in the reports folder (5_2_eco_third_closure.txt and
+# 5_2_eco_scan_closure.txt) and saves its result whether or not it met
+# them, so that the flow goes on to sign-off; flow/checks/eco_closure.py,
+# one of the own checks that make signoff runs, judges the reports and
+# fails on any miss. The targets keep a margin to sign-off's limits (setup
+# and hold 0, core clock skew 0.6 ns), so that sign-off does not hinge on a
+# few picoseconds.
+set closure_items {}
+
+# One closure target: its name, the session's figure, the bound, and
+# whether the figure must be at least (min) or at most (max) the bound.
+proc closure_item {name figure bound kind {detail {}}} {
+  global closure_items
+  lappend closure_items [list $name $figure $bound $kind $detail]
+}
 array set closure_setup {third 0.03 scan 0.0}
 array set closure_hold  {third 0.05 scan 0.05}
 set closure_spread 0.50
@@ -989,10 +1001,8 @@ if {$mode in {shift scan}} {
   if {$mode == "scan"} {
     set hold_after_repair [worst_slack_of min]
     puts [format "shift: worst hold after the repair %.3f ns (margin %.3f ns)" $hold_after_repair $hold_margin($mode)]
-    if {$hold_after_repair < $hold_margin($mode) - 0.005} {
-      lappend closure_misses [format "the hold repair left %.3f ns against its margin of %.3f ns (RSZ-0064)" \
-        $hold_after_repair $hold_margin($mode)]
-    }
+    closure_item hold_repair_ns [format %.4f $hold_after_repair] [format %.4f [expr {$hold_margin($mode) - 0.005}]] \
+      min [format "the repair's margin %.3f ns, less 5 ps (RSZ-0064 where it falls short)" $hold_margin($mode)]
   }
 
   # Scan data pins that the repair leaves short get delay cells of their
@@ -2763,9 +2773,10 @@ if {$mode == "third"} {
 # antenna nets), and meet the setup and hold targets above at both corners
 # on their extracted result; the third round also brings the core clock's
 # sinks, spare flops included, within closure_spread at the slow corner, as
-# the clock-tree check counts them. A miss stops the stage with an error, after a copy of the session's
-# database is saved as *_missed.odb for inspection; make then removes the
-# stage's own result (.DELETE_ON_ERROR), so that no later step reads it.
+# the clock-tree check counts them. Every target goes to the session's
+# closure report with its figure, met or missed (see the closure targets
+# above); a check that cannot be read, such as a missing router report or
+# no path to time, still stops the stage with an error.
 # The worst slew at the slow corner among the clock pins of the registers,
 # latches and macros, and its pin.
 proc worst_clock_pin_slew {} {
@@ -2814,48 +2825,52 @@ proc router_violations {report} {
 if {$routes && [info exists closure_setup($mode)]} {
   set violations [router_violations $drc_report]
   puts "closure: router violations $violations, antenna nets left $antenna_left"
-  if {$violations > 0} {
-    lappend closure_misses "$violations router violations"
-  }
-  if {$antenna_left > 0} {
-    lappend closure_misses "$antenna_left antenna nets"
-  }
+  closure_item router_violations $violations 0 max [file tail $drc_report]
+  closure_item antenna_nets $antenna_left 0 max
   set setup [worst_slack_of max]
   set hold  [worst_slack_of min]
   puts [format "closure: setup %.3f ns (target %.3f), hold %.3f ns (target %.3f)" \
     $setup $closure_setup($mode) $hold $closure_hold($mode)]
-  if {$setup < $closure_setup($mode)} {
-    lappend closure_misses [format "setup %.3f ns, target %.3f ns" $setup $closure_setup($mode)]
-  }
-  if {$hold < $closure_hold($mode)} {
-    lappend closure_misses [format "hold %.3f ns, target %.3f ns" $hold $closure_hold($mode)]
-  }
+  closure_item setup_ns [format %.4f $setup] [format %.4f $closure_setup($mode)] min "worst of both loaded corners"
+  closure_item hold_ns [format %.4f $hold] [format %.4f $closure_hold($mode)] min "worst of both loaded corners"
   set electrical [electrical_violators]
   puts "closure: [llength $electrical] pins over their slew or load limit at either corner"
-  if {[llength $electrical] > 0} {
-    lappend closure_misses "[llength $electrical] pins over their slew or load limit ([lrange $electrical 0 4])"
-  }
+  closure_item electrical_pins [llength $electrical] 0 max [lrange $electrical 0 4]
   lassign [worst_clock_pin_slew] clock_slew clock_slew_pin
   puts [format "closure: worst clock pin slew %.3f ns at slow, %s (target %.3f)" \
     $clock_slew $clock_slew_pin $closure_clock_slew]
-  if {$clock_slew > $closure_clock_slew} {
-    lappend closure_misses [format "clock pin slew %.3f ns at %s, target %.3f ns" \
-      $clock_slew $clock_slew_pin $closure_clock_slew]
-  }
+  closure_item clock_pin_slew_ns [format %.4f $clock_slew] [format %.4f $closure_clock_slew] max "slow, $clock_slew_pin"
   if {$mode == "third"} {
     lassign [spread_with_spares [core_sinks]] lo hi
     puts [format "closure: core clock %.3f to %.3f ns at slow, spread %.3f ns (target %.3f)" \
       $lo $hi [expr {$hi - $lo}] $closure_spread]
-    if {$hi - $lo > $closure_spread} {
-      lappend closure_misses [format "core clock spread %.3f ns, target %.3f ns" [expr {$hi - $lo}] $closure_spread]
-    }
+    closure_item core_clock_spread_ns [format %.4f [expr {$hi - $lo}]] [format %.4f $closure_spread] max \
+      [format "slow, %.3f to %.3f ns, spare flops included" $lo $hi]
   }
 }
-if {[llength $closure_misses] > 0} {
-  save_design [file rootname $eco_result($mode)]_missed.odb
-  error "closure: the $mode session missed [join $closure_misses {; }]"
-}
+
+# The closure report: a header naming the session, one tab-separated line
+# per target (name, figure, bound, min or max, detail), and an end line.
+# The session's result is saved above, met or missed.
 if {[info exists closure_setup($mode)]} {
-  puts "closure: the $mode session met its targets"
+  set closure_report $reports_dir/5_2_eco_${mode}_closure.txt
+  set handle [open $closure_report w]
+  puts $handle "# ECO closure report of the $mode session (flow/eco.tcl), on its routed and extracted result"
+  puts $handle "mode\t$mode"
+  set missed {}
+  foreach item $closure_items {
+    lassign $item name figure bound kind detail
+    puts $handle [join [list $name $figure $bound $kind $detail] \t]
+    if {($kind == "min" && $figure < $bound) || ($kind == "max" && $figure > $bound)} {
+      lappend missed "$name $figure (bound $bound, $kind)"
+    }
+  }
+  puts $handle "end"
+  close $handle
+  if {[llength $missed] > 0} {
+    puts "closure: the $mode session MISSED [join $missed {; }]; its result is saved, and flow/checks/eco_closure.py fails on $closure_report"
+  } else {
+    puts "closure: the $mode session met its targets ($closure_report)"
+  }
 }
 
