@@ -1121,6 +1121,28 @@ proc electrical_violators {} {
   return [lsort -unique $pins]
 }
 
+# Pins over their fanout limit (the kit's Liberty default of 8), from the
+# timer's own report, for the closure report. Sign-off reads fanout in its
+# own electrical check; the repairs here do not aim at it, so that a driver
+# left over the limit is listed with its figure. A line that names a
+# violation and cannot be read stops the stage.
+proc fanout_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)(\s+-?[0-9]+)?\s+\(VIOLATED\)$} [string trim $line] -> name limit fanout]} {
+      error "unread line in the fanout report: $line"
+    }
+    lappend pins "$name $fanout/$limit"
+  }
+  return [lsort -unique $pins]
+}
+
 # The resizer's repair_design reckons each net's wire from its placement,
 # and left pins over their limits that the extracted wires show: in flow
 # run 28, buffers of 2 and 4 drive 350 um across a frame-store macro to its
@@ -2836,6 +2858,9 @@ if {$routes && [info exists closure_setup($mode)]} {
   set electrical [electrical_violators]
   puts "closure: [llength $electrical] pins over their slew or load limit at either corner"
   closure_item electrical_pins [llength $electrical] 0 max [lrange $electrical 0 4]
+  set fanout [fanout_violators]
+  puts "closure: [llength $fanout] pins over their fanout limit ([lrange $fanout 0 4])"
+  closure_item fanout_pins [llength $fanout] 0 max [join [lrange $fanout 0 4] {, }]
   lassign [worst_clock_pin_slew] clock_slew clock_slew_pin
   puts [format "closure: worst clock pin slew %.3f ns at slow, %s (target %.3f)" \
     $clock_slew $clock_slew_pin $closure_clock_slew]

@@ -15,7 +15,7 @@ import argparse
 import sys
 
 COMMON = ["router_violations", "antenna_nets", "setup_ns", "hold_ns",
-          "electrical_pins", "clock_pin_slew_ns"]
+          "electrical_pins", "fanout_pins", "clock_pin_slew_ns"]
 REQUIRED = {
     "third": COMMON + ["core_clock_spread_ns"],
     "scan": ["hold_repair_ns"] + COMMON,
