@@ -62,6 +62,7 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 56    ``48_layout.rst``            ECO third       +0.129 ns   n/a        +0.045 ns  n/a       0      2.64 mm2
 57    ``48_layout.rst``            sign-off        -0.959 ns   n/a        +0.078 ns  n/a       0      2.65 mm2
 58    ``58_layout.rst``            sign-off        +0.140 ns   n/a        +0.088 ns  n/a       0      2.65 mm2
+59    ``59_flow.rst``              ECO func        -0.29 ns    -0.74 ns   -0.10 ns   n/a       0      2.62 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -150,3 +151,9 @@ target, the scan session and sign-off by hand from the same second-round
 result (``58_layout.rst``); its figures are its sign-off's, whose verdict
 was SIGNOFF FAIL on slack alone: hold in shift at fast, -0.111 ns, one
 endpoint (the table's hold is operation's).
+Run 59 is ``make signoff`` from an empty build folder at 1059cef (stages
+through routing at e665b67), with results equal to run 47's through the
+ECO's first scan session; the row gives the first functional round, the
+last session finished at its record's commit: its extracted figures
+(both corners loaded), its router's count and its design area
+(``59_flow.rst``).

@@ -46,160 +46,47 @@ from the whole run (244a952). The synthesized netlist has 40,981 cells
 (signoff `size`, at ac654e7); the bench passes 11 of 11 runs, coverage
 and mutants pass with the six known survivors.
 
-Release 1.5 (flow run 36, below) is a layout of the earlier RTL and keeps
-its defects. The layout of the current RTL reaches the end of the ECO's
-third functional round, whose closure check still stops it
-(`runs/48_layout.rst`, `runs/46_layout.rst`):
+`make signoff` runs every stage from an empty build folder to GDS, then
+the sign-off command, the hand-off and the own checks. The ECO's third
+functional round and its scan session write every closure target with
+its figure and bound to a closure report in the reports folder
+(`5_2_eco_third_closure.txt`, `5_2_eco_scan_closure.txt`) and save their
+result whether they meet their targets or not, so that the flow always
+reaches sign-off; `flow/checks/eco_closure.py`, one of the own checks
+that `make signoff` runs, judges both reports and fails on a miss. While a
+closure target is missed, `make signoff` therefore ends with a non-zero
+status after sign-off has run and recorded its figures in
+`runs/signoff.csv`. A check that cannot be read (no router report, no path
+to time, an unread report line) still stops its stage.
 
-- Runs 42 to 46 passed the routing stage's and the ECO's crashes
-  (GRT-0232, DPL-0036, and the antenna repair's diode numbering, mended by
-  c8e8e78, 15f499a and a7fbc51).
-- The third round's levelling judged its passes on changed nets that read
-  as bare pin loads: `read_spef` drops the placement estimates of the nets
-  that its file does not name. The third round and the scan session now
-  estimate those nets again after each extraction, and the levelling
-  estimates each net that it changes (06ac8c1). With that, and with the
-  steps added since (early registers grouped on buffers of their own, late
-  registers moved within their branch, leaves read again before each step;
-  5556f38 to c123362), run 56 levelled the core clock to 2.647 to 3.107 ns
-  at slow once routed and extracted (0.460 ns against the target of
-  0.5 ns), with setup +0.129 ns, and missed hold at the fast corner by
-  0.005 ns (+0.045 ns) and left one antenna net. 3d37625 repairs hold
-  there to 0.15 ns and adds a third antenna pass; with it, run 57 met
-  every target of the third round: core clock 2.649 to 3.081 ns (0.432
-  ns), setup +0.147 ns, hold +0.083 ns, no router violation and no
-  antenna net left.
-- `constraints/func_scan.sdc` named release 1.5's first flops for three of
-  the four scan chains, so the scan session bounded the real first flops'
-  scan data pins in shift and could not repair their hold (RSZ-0064 in
-  run 46). It names the current ones, and the scan session checks the list
-  against `scan_chains.txt` (06ac8c1); run 56's scan session then met its
-  hold margin with 16 hold buffers and no delay cell.
-- For figures only, run 56's scan session (which missed its own hold
-  target in shift, +0.004 ns against 0.05 ns) and `make signoff` then ran
-  by hand on its missed third-round result. The sign-off command's
-  verdict: SIGNOFF FAIL, 26 checks passed. Slack passes all 39 items
-  (setup +0.130 ns at slow; hold +0.058 ns in operation and +0.004 ns in
-  shift at fast); clocks fail on clock-pin slew at typical (317 ps against
-  150 ps, 9 of 4,617 pins); electrical fails on one SRAM data input's slew
-  at slow (0.645 against 0.595 ns, from a buffer about 400 um away); routing is
-  open on the top_layer 'tool:' row. Power (165.7 mW at typical in the
-  peak window), IR (0.58% on VDD, 1.02% on VSS), DRC, LVS, antenna,
-  gatesim and mutants pass, and so do the own checks, the clock tree
-  among them (3.106 ns insertion, 0.457 ns skew at slow). The clock-pin
-  slew misses come from the levelling's late-register step: it moved
-  three persistence write-data registers onto a mid-tree net of the
-  write clock, at the far end of its 385 um wire, and it does not check
-  slew. The same levelling stands in run 57, whose scan session (at
-  1535e84, hold repaired to 0.15 ns in shift) met its own targets as well
-  (hold +0.078 ns in shift at fast). Run 57's `make signoff`: SIGNOFF
-  FAIL, 26 checks passed; clocks fail on clock-pin slew (229 ps at
-  typical, 11 pins), and slack fails on one endpoint, setup in operation
-  at slow -0.959 ns from `rx_velocity[1]` to its receive capture register:
-  the scan session's hold repair at 0.15 ns put delay cells on that input,
-  which is also chain 1's scan input, and the session reads setup in shift
-  only. Electrical, power (166.1 mW), IR (0.58% / 1.02%), DRC, LVS and the
-  own checks pass (clock tree 3.079 / 0.431 ns at slow)
-  (`runs/48_layout.rst`).
-- a056801 mends both causes and makes the closure checks read them: a
-  late-register move stands only where the new net's register clock pins
-  keep 0.10 ns of slew at slow on their estimate; the third round writes
-  each receive path's setup in operation and the scan session bounds those
-  paths to it, so that its hold repair keeps it; and the closure checks of
-  both sessions stop on pins over their slew or load limits and on clock
-  pins over 0.22 ns at slow. Run 58, at that commit, from the same
-  second-round result (`runs/58_layout.rst`): without the refused moves
-  the levelling ended at 0.495 ns on its estimate and 0.595 ns routed, and
-  the third round stopped on its spread target of 0.5 ns (setup +0.137 ns,
-  hold +0.088 ns, no pin over its limits, worst clock pin 0.205 ns at
-  slow). Its scan session, on that saved result, kept the receive paths'
-  setup and put its delay cell for chain 1's first scan data pin after the
-  stem's fork, but the routed wire from that cell read 0.26 ns short of
-  its estimate: hold -0.111 ns in shift at fast, a closure miss. `make
-  signoff` on it, for figures only: SIGNOFF FAIL on slack alone, that one
-  endpoint; clocks (clock-pin slew at typical among them), electrical and
-  setup in operation (+0.140 ns; receive capture registers +0.205 ns) pass.
+Flow run 59 is that target from an empty build folder in a fresh clone
+(stages through routing at e665b67, the ECO on at 1059cef, which changes
+nothing that an earlier stage reads; `runs/59_flow.rst`). Its results from
+the netlist through the ECO's first scan session equal run 47's byte for
+byte. At this commit run 59 had finished the ECO's first functional
+round (2 h 41 min) and not yet reached the third round, so that its
+closure reports, sign-off and own checks are not recorded;
+`runs/signoff.csv` still holds release 1.5's figures (flow run 36).
 
-Run 47, `make signoff` from an empty build folder (at a7fbc51 up to the
-routing stage, 5ec322f from the ECO on, on 7 pinned cores with 8
-threads), wrote the same results as runs 43, 44 and 46 at every stage
-from the netlist through the ECO's third round, byte for byte
-(`runs/47_stage_hashes.txt`). Runs 48 to 58 start from that second
-round's result, which no later commit changes (the first two rounds read
-nothing that changed), and run the third round and the scan session by
-hand with each commit's `flow/eco.tcl`, as `make` runs them; no `make
-signoff` from an empty folder has run since. CI compares the stages up to
-scan stitching with run 43's checksums. On an AMD EPYC host ebc1d49 had
-also rebuilt runs 38 and 40 (Intel Xeon) through the ECO's second
-functional round (run 45).
+The latest sign-off of the current RTL is run 58's (a056801, with the same
+repairs in the third round and the scan session, run by hand on run 47's
+second-round result; `runs/58_layout.rst`), for figures only: SIGNOFF
+FAIL on slack alone, hold in shift at fast -0.111 ns on one endpoint
+(`rx_velocity[1]` to chain 1's first scan data pin), with the third
+round's core clock spread at 0.595 ns against the ECO's target of 0.5 ns
+(the clock-tree own check, whose limit is 0.6 ns, read 0.589 ns on the
+final database and passed). Setup in operation (+0.140 ns), clock-pin slew,
+electrical, power, IR, DRC, LVS and the other own checks passed there.
 
-No release has been built by the repeatable flow, so a receiving team
-cannot rebuild any release, and the mended RTL has no closed layout.
-
-The figures below are release 1.5's, from run 36 at 359285a, a layout of
-the RTL before the changes above; a rebuild today does not reproduce them.
-Flow run 36 is
-`make signoff` from an empty build folder in a fresh clone (stages from commit 359285a, the sign-off command's pending list
-from cd84ac4, which changes nothing that a stage reads; 8 threads). Every
-stage ran from its stamp, none brought forward by hand. Its verdict was
-**SIGNOFF OPEN** with 27 checks passed, none failed, and only routing
-open, on the top_layer 'tool:' row (below). Slack passes in both modes at
-every corner, and so do clocks (port skew), electrical, constrained,
-exceptions, drc, LVS, antenna, IR and power. `make signoff` ended with
-status 0: every own check passed. Run 36's database and views are release
-1.5, the hand-off (`runs/36_signoff.rst`).
-
-Flow run 37, `make signoff` in the clone of runs 32 to 35 on 4 threads
-(the ECO's scan session by hand, then the rest inside `make signoff` at
-cd84ac4), ended first with the same verdict (`runs/37_signoff.rst`). Each
-of run 36's stage results equals byte for byte what runs 32, 34, 35 and
-37 wrote, and its 88 sign-off figures equal run 37's but for the RTL
-simulation's run time, so the tables below give both. Since then
-d16a436 has corrected a comment in `constraints/func_scan.sdc` (the check's
-file name), which makes a `make` from it run the ECO again; the hand-off's
-copy carries the old comment.
-
-Against run 35, runs 36 and 37 close hold in scan shift (C3). In operation every
-scan enable is held at 0, so the scan data pins of the chains' first
-registers, the only core registers that the scan inputs reach, cannot
-capture; their setup and hold checks, which carry no condition on the
-enable, are disabled in operation (`constraints/func_scan.sdc`,
-`doc/constraints.rst` section 4.1), and `flow/checks/scan_enable.py`
-shows every scan enable pin at 0 under the functional constraints (and
-fails under shift's). Without the bound of operation on those pins, the
-ECO's scan session met hold in shift with 11 hold buffers and no delay
-cells: hold in shift +0.19 / +0.12 / +0.035 ns at slow, typical and fast
-(run 35: +0.14 / +0.0002 / -0.054 ns).
-
-| Check | Run 34 (release 1.3) | Run 35 (release 1.4) | Runs 36 and 37 (release 1.5) | Cause of what stays open |
-| --- | --- | --- | --- | --- |
-| Setup, func, slow | +0.059 ns | +0.069 ns | +0.073 ns | |
-| Hold, func, slow / typical / fast | +0.16 / +0.08 / +0.02 ns | +0.19 / +0.12 / +0.053 ns | +0.19 / +0.12 / +0.053 ns | |
-| Hold, shift, slow / typical / fast | -0.51 / -0.46 / -0.42 ns | +0.14 / +0.0002 / -0.054 ns | +0.19 / +0.12 / +0.035 ns | |
-| Port skew, func, slow | pass (0.12 ns) | pass (0.063 ns, own session) | pass | |
-| Port skew, shift, slow | 0.615 ns (0.6 allowed) | pass (0.554 ns) | pass (0.554 ns) | |
-| Clock tree (own check), slow: insertion / skew | 3.23 / 0.594 ns | 3.18 / 0.540 ns | 3.18 / 0.540 ns | |
-| Clock-pin slew, typical | 95 ps | 94 ps | 94 ps | |
-| Slew / capacitance / fanout, slow | 0 / 0 / 0 pins | 0 / 0 / 0 pins | 0 / 0 / 0 pins | |
-| Routing check | top_layer only | top_layer only | top_layer only | bond pads on TopMetal2 counted as signals (tool row) |
-| Antenna | 0 | 0 | 0 | |
-| LVS, parasitics | pass, pass | pass, pass | pass, pass | |
-| DRC | 0 | 0 | 0 | |
-
-drc counts no marker in runs 36 and 37 (the 1,068 markers where bond pads meet
-their I/O cells inside the black-boxed pad cells are not counted by the
-command). The own checks in runs 36 and 37: the clock-tree check passed (insertion
-3.18 / 2.14 / 1.54 ns and skew 0.540 / 0.426 / 0.341 ns at slow, typical and
-fast), and so did the floorplan, decap (80.9%), spares (2.58%), TM2.bR,
-signal-layer, minimum-area, scan-shift (2,052 bits over 4 chains), BIST,
-scan-enable and four-state reset checks; `make handoff` read back 19 views.
+Release 1.5 (flow run 36, under Releases) is a layout of the earlier RTL
+and keeps its defects; no `make signoff` rebuilds it.
 
 One routing item stands as a 'tool:' row, with the project's own check in
 its place. The routing check counts the 71 bond-pad ports on TopMetal2 as
-signals above Metal5 (retried in runs 36 and 37, as before), and
-`flow/checks/signal_layers.py` finds no signal wire above Metal5. The
-limit (signals on Metal1 to Metal5, ports included) cannot hold for a
-padded die.
+signals above Metal5 (retried in runs 36, 37, 46 and 58 with signoff 1.6d,
+as before), and `flow/checks/signal_layers.py` finds no signal wire above
+Metal5. The limit (signals on Metal1 to Metal5, ports included) cannot hold
+for a padded die.
 
 ## Releases
 
@@ -212,7 +99,7 @@ is LVS clean, and its core clock meets the insertion and skew targets at
 every corner. In operation the setup and hold checks of the four chains'
 first scan data pins are disabled (`func_scan.sdc`, in the hand-off). Its
 only open sign-off item is the top_layer 'tool:' row. It cannot be rebuilt
-by `make signoff` (its global placement is not repeatable, see Status), and
+by `make signoff` (its global placement is not repeatable), and
 its GDS checksum cannot be reproduced, since its GDS carries its write time;
 it is therefore no base for a metal revision.
 
@@ -313,7 +200,7 @@ checks passed, slack failed, routing open on the 'tool:' row.
 | Static IR drop, VDD / VSS, peak window | 1.6% | 0.58% / 1.03% | signoff `ir` |
 | Bench on RTL and netlists | all pass | pass (16 of 16; gatesim 22 of 22) | signoff `bench`, `gatesim` |
 | DRC, LVS, antenna | clean | pass, pass, pass | signoff `drc`, `lvs`, `antenna` |
-| Rebuild from an empty folder | every stage equal | equal from the netlist through the ECO's second round (run 47); the third round and the scan session by hand since | `make stage_hashes REFERENCE=...` |
+| Rebuild from an empty folder | every stage equal | equal from the netlist through the ECO's second round (run 47), and run 59's through the ECO's first scan session; the third round and the scan session by hand since | `make stage_hashes REFERENCE=...` |
 
 ## Open items and what limits them
 
@@ -322,8 +209,8 @@ checks passed, slack failed, routing open on the 'tool:' row.
   (-0.111 ns) at chain 1's first scan data pin, and clock-pin slew, the
   SRAM inputs' slew and setup in operation now pass. Two causes remain,
   both between the ECO's placement estimates and its routed result, and
-  neither session repairs again on its routed result; each stops on its
-  closure check instead. (1) The levelling reads changed clock nets by
+  neither session repairs again on its routed result; each records the
+  miss in its closure report instead. (1) The levelling reads changed clock nets by
   their placement estimate, which comes out short of the routed wire
   (0.30 against 0.48 pF on a persistence clock net in run 55): the late
   end came 0.06 to 0.13 ns after the levelling's figure, and with the
@@ -351,9 +238,10 @@ checks passed, slack failed, routing open on the 'tool:' row.
   and 47) and across processor kinds through the second (run 45). Until a
   release is built, the base of a metal revision is missing.
 - **ECO run time.** The ECO's first and second functional rounds took 75
-  and 55 minutes in run 46 on 7 cores at 8 threads; the third took 45 to
-  50 minutes in runs 55 and 56 and the scan session about 30, so that
-  `make signoff` from an empty folder takes about 6 to 7 hours.
+  and 55 minutes in run 46 on 7 cores at 8 threads, and the first took
+  2 h 41 min in run 59 on 8 pinned cores; the third took 45 to 50 minutes
+  in runs 55 and 56 and the scan session about 30, so that `make signoff`
+  from an empty folder takes about 6 to 8 hours.
 - **Closure from release 1.5's rebuilt start.** On run 40's second-round
   database the levelling with the gate step reached 0.484 ns before
   routing (0.940 ns without it) and 0.845 ns once routed, with hold
@@ -411,9 +299,11 @@ does not measure: clock insertion, skew and clock-pin slew by corner
 signal layers, minimum metal area on the GDS, the scan shift flush, BIST on
 the final netlist, the four-state reset run (`tests/reset_four_state.py`),
 the floorplan, interface-band and scan targets (`flow/check_floorplan.py`)
-the hand-off read-back (`flow/handoff_readback.py`) and the comparison of
-a rebuild's stage results with a run record (`flow/stage_hashes.py
---compare`). Each was seen to fail once on a bad input.
+the hand-off read-back (`flow/handoff_readback.py`), the ECO's closure
+targets from its closure reports (`flow/checks/eco_closure.py`) and the
+comparison of a rebuild's stage results with a run record
+(`flow/stage_hashes.py --compare`). Each was seen to fail once on a bad
+input.
 
 ## Layout of the repository
 
@@ -422,7 +312,7 @@ a rebuild's stage results with a run record (`flow/stage_hashes.py
 | `rtl/` | SystemVerilog, one module a file; `cfp_chip` is the top |
 | `tb/` | top-level testbench, four-state reset bench, scan and BIST netlist benches, unit benches |
 | `model/` | bit-accurate reference model, case generator and its tests |
-| `tests/cases/` | generated stimulus and expected streams (generated by `model/gen_cases.py`), and the bad and good cases of the signal-layer and minimum-area checks, of the hand-off read-back and of the stage comparison |
+| `tests/cases/` | generated stimulus and expected streams (generated by `model/gen_cases.py`), and the bad and good cases of the signal-layer and minimum-area checks, of the hand-off read-back, of the ECO closure check and of the stage comparison |
 | `constraints/` | SDC of the modes `func` and `shift`, and the flow's merged set |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages, own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
