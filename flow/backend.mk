@@ -75,7 +75,8 @@ finish:      $(R)/final.odb
 # wires (flow/eco.tcl); the finish stage streams its result. The third
 # round and the scan session write closure reports and save their results
 # whether or not they meet their closure targets, so that the flow reaches
-# sign-off; backend_checks judges the reports (flow/checks/eco_closure.py).
+# sign-off; backend_checks judges the reports (flow/checks/eco_closure.py),
+# where a miss fails unless signoff/pending lists it with its figure.
 $(eval $(call stamp,5_2_eco,flow/eco.tcl flow/antenna_local.tcl constraints/shift.sdc constraints/func_scan.sdc $(COMMON),$(STAMP_DIR)/5_route.sha))
 
 $(R)/5_eco.odb: $(STAMP_DIR)/5_2_eco.sha | $(R)/5_route.odb
@@ -147,5 +148,5 @@ backend_checks: $(R)/final.odb
 	$(PYTHON) $(CHECKS)/scan_enable.py --odb $(R)/final.odb \
 	  --sdc constraints/func.sdc --sdc constraints/func_scan.sdc || status=1; \
 	$(PYTHON) $(CHECKS)/eco_closure.py --third $(REPORTS_DIR)/5_2_eco_third_closure.txt \
-	  --scan $(REPORTS_DIR)/5_2_eco_scan_closure.txt || status=1; \
+	  --scan $(REPORTS_DIR)/5_2_eco_scan_closure.txt --pending signoff/pending || status=1; \
 	exit $$status

@@ -10,8 +10,15 @@
 # This check judges every figure against its bound itself and fails on a
 # miss, on a missing or unread report, on a report of the wrong session, on
 # a target missing from a report, and on a report without its end line.
+#
+# With --pending, a miss whose key (eco_closure/SESSION/TARGET, with * as
+# in the sign-off's keys) stands in that file is printed as open and does
+# not fail the check; a row of this check under which nothing is missed
+# fails it, since it must be removed. A report that cannot be judged fails
+# whatever the file lists.
 
 import argparse
+import fnmatch
 import sys
 
 COMMON = ["router_violations", "antenna_nets", "setup_ns", "hold_ns",
@@ -68,24 +75,64 @@ def read_report(mode, path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--third", required=True, help="closure report of the third round")
 parser.add_argument("--scan", required=True, help="closure report of the scan session")
+parser.add_argument("--pending", help="list of open items (signoff/pending)")
 args = parser.parse_args()
+
+
+def read_pending(path):
+    """This check's rows of the list of open items, as {key: reason}."""
+    rows = {}
+    if path is None:
+        return rows
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        if key.startswith("eco_closure/"):
+            if not reason.strip():
+                sys.exit(f"FAIL eco_closure: {path}: row {key} gives no figure or cause")
+            rows[key] = reason.strip()
+    return rows
+
+
+pending = read_pending(args.pending)
+used = set()
 
 errors = []
 missed = []
+opened = []
 for mode, path in (("third", args.third), ("scan", args.scan)):
     items, report_errors = read_report(mode, path)
     errors += report_errors
     for name, figure, bound, kind, detail in items:
         met = figure >= bound if kind == "min" else figure <= bound
-        verdict = "met" if met else "MISS"
+        key = f"eco_closure/{mode}/{name}"
+        rows = [row for row in pending if fnmatch.fnmatchcase(key, row)]
+        verdict = "met" if met else ("OPEN" if rows else "MISS")
         print(f"{mode:6s} {name:22s} {figure:10.4f}  {kind} {bound:8.4f}  {verdict:4s}  {detail}")
         if not met:
-            missed.append(f"{mode} {name} {figure:.4f} ({kind} {bound:.4f})")
+            if rows:
+                used.update(rows)
+                opened.append(f"{key} {figure:.4f} ({kind} {bound:.4f})")
+            else:
+                missed.append(f"{mode} {name} {figure:.4f} ({kind} {bound:.4f})")
 
+stale = sorted(set(pending) - used)
 for error in errors:
     print(f"error: {error}")
+for row in stale:
+    print(f"error: pending row {row} has no miss under it and must be removed")
 if errors:
     sys.exit(f"FAIL eco_closure: {len(errors)} reports or lines cannot be judged")
-if missed:
-    sys.exit(f"FAIL eco_closure: {len(missed)} targets missed: " + "; ".join(missed))
-print("PASS eco_closure")
+if missed or stale:
+    reasons = []
+    if missed:
+        reasons.append(f"{len(missed)} targets missed and not listed as pending: " + "; ".join(missed))
+    if stale:
+        reasons.append(f"{len(stale)} pending rows with nothing missed under them: " + "; ".join(stale))
+    sys.exit("FAIL eco_closure: " + "; ".join(reasons))
+if opened:
+    print(f"OPEN eco_closure: {len(opened)} targets missed, each listed as pending: " + "; ".join(opened))
+else:
+    print("PASS eco_closure")
