@@ -25,7 +25,11 @@
 #   ECO_MODE=scan   5_2_eco_third.odb   -> 5_eco.odb           hold in scan
 #                                                              shift again, on
 #                                                              the routed wires,
-#                                                              routing
+#                                                              routing, and a
+#                                                              closure round of
+#                                                              hold and fanout
+#                                                              on its extracted
+#                                                              result
 # Each later round repairs on the routed wires of the round before it,
 # because a round repairs its changed nets on placement parasitics: once
 # routed, they lost 0.10 ns of setup and 0.19 ns of hold in flow run 28
@@ -295,14 +299,24 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
-foreach net [$block getNets] {
-  if {[$net getSigType] == "SIGNAL" || [$net getSigType] == "CLOCK"} {
-    set signature([$net getName]) [net_signature $net]
+# The scan session's closure round records them again on its routed
+# result (see the end of this file).
+proc record_signatures {} {
+  global block signature master_before moved_cells
+  array unset signature
+  array unset master_before
+  foreach net [$block getNets] {
+    if {[$net getSigType] == "SIGNAL" || [$net getSigType] == "CLOCK"} {
+      set signature([$net getName]) [net_signature $net]
+    }
   }
+  foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+  }
+  set moved_cells {}
 }
-foreach inst [$block getInsts] {
-  set master_before([$inst getName]) [[$inst getMaster] getName]
-}
+set moved_cells {}
+record_signatures
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -320,7 +334,6 @@ proc centre_of {box} {
 remove_fillers
 
 # Only new and resized cells move, the rest stay where they were routed.
-set moved_cells {}
 proc legalize {} {
   global block master_before moved_cells
   set locked {}
@@ -2650,7 +2663,11 @@ if {$mode == "func"} {
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-if {$routes} {
+# The routing of a session's changes, with the prefix of its reports: the
+# last detailed route's violation report and the antenna nets left go to
+# drc_report and antenna_left.
+proc route_changes {prefix} {
+  global block reports_dir mode drc_report antenna_left
   # The global router routes the nets that have no wires, and the detailed
   # router keeps the wires that are there. Decap and fill go back before
   # detailed routing, where decap stays clean of Metal1 spacing.
@@ -2706,7 +2723,6 @@ if {$routes} {
   global_connect
 
   set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
-  set prefix [file rootname $eco_result($mode)]
   detailed_route \
     -output_drc $reports_dir/${prefix}_drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
@@ -2731,17 +2747,24 @@ if {$routes} {
     set antenna_left [repair_antennas_locally ${prefix}_$pass]
     set drc_report $reports_dir/${prefix}_${pass}_drc.rpt
   }
+}
+
+if {$routes} {
+  route_changes [file rootname $eco_result($mode)]
 } else {
   global_connect
 }
 
+# The scan session's first routed result is saved under a name of its own,
+# and its final result after the closure round below.
+set routed_result [expr {$mode == "scan" ? "5_2_eco_scan_routed.odb" : $eco_result($mode)}]
 report_design_area
-save_design $eco_result($mode)
+save_design $routed_result
 
 # Sign-off extracts on its own; the extracted figures here are the
 # session's closure check.
 if {$routes} {
-  extract $eco_result($mode)
+  extract $routed_result
   puts "after the ECO, extracted:"
   report_worst_slack -max
   report_worst_slack -min
@@ -2783,6 +2806,125 @@ if {$mode == "third"} {
   puts $handle [join [lsort $port_lines] \n]
   close $handle
   puts "third: setup in operation of [llength $port_lines] receive paths to link registers written for the scan session"
+}
+
+# ------------------------------------------------------------------------------
+# Scan session: closure round
+# ------------------------------------------------------------------------------
+
+# The scan session's repairs reckon each net that they change from its
+# placement, and its routed wire can differ: in flow run 58 the hold
+# repair's delay cell for chain 1's first scan data pin stood halfway
+# between the fork and the register, met the repair's margin of 0.15 ns on
+# its placement estimate, and once routed and extracted read -0.111 ns at
+# the fast corner. Where the routed and extracted result misses the hold
+# target or has a driver over its fanout limit, the session therefore
+# repairs once more on the extracted wires, routes the changed nets and
+# extracts again; the closure check then judges that result. The round
+# runs once: a miss after it is a closure miss.
+#
+# Drivers over the fanout limit (the timer counts every input pin, antenna
+# diodes among them; flow run 59's were all of that kind):
+# - a net's diodes from the antenna repairs (ANTENNA_<n>) go, and with them
+#   its wires; the route and the antenna passes below give it what its new
+#   wires need. Each earlier route of such a net added diodes beside its
+#   gates and kept the old ones: a frame-store read register's net held 7;
+# - a buffer still over the limit gets a copy beside it, on its own input
+#   net, which takes every load that is neither a diode nor a macro pin, so
+#   that those loads keep their depth in the tree (flow run 59: the spare
+#   flops and a levelling buffer on two macro clock buffers, beside the
+#   macros' own diodes, which stay). A copy that would put its input net
+#   over the limit is not made, and the driver is left as a miss.
+proc split_fanout {} {
+  global block max_fanout
+  set removed_diodes 0
+  set copies 0
+  set left 0
+  foreach entry [fanout_violators] {
+    set name [lindex $entry 0]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "fanout: $entry is not a cell's pin, left"
+      incr left
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [[$inst findITerm [get_property $pin name]] getNet]
+    foreach load [loads_of $net] {
+      set diode [$load getInst]
+      if {[regexp {^ANTENNA_[0-9]+$} [$diode getName]]} {
+        odb::dbInst_destroy $diode
+        incr removed_diodes
+      }
+    }
+    set loads [loads_of $net]
+    if {[llength $loads] <= $max_fanout} {
+      puts "fanout: $entry, [llength $loads] loads once its repair diodes are gone"
+      continue
+    }
+    set others {}
+    foreach load $loads {
+      set master [[$load getInst] getMaster]
+      if {[$master getName] != "sg13g2_antennanp" && [$master getType] != "BLOCK"} {
+        lappend others $load
+      }
+    }
+    set input [$inst findITerm A]
+    set input_net [expr {$input == "NULL" ? "NULL" : [$input getNet]}]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]] || $input_net == "NULL" ||
+        [llength $others] == 0 || [llength $loads] - [llength $others] > $max_fanout ||
+        [llength $others] > $max_fanout || [llength [loads_of $input_net]] + 1 > $max_fanout} {
+      puts "fanout: $entry, [llength $loads] loads ([llength $others] neither diodes nor macro pins), left"
+      incr left
+      continue
+    }
+    set copy_name eco_scan_fanout_$copies
+    set copy [odb::dbInst_create $block [$inst getMaster] ${copy_name}_buffer]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    set out [odb::dbNet_create $block $copy_name]
+    $out setSigType [$net getSigType]
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $out
+    foreach load $others {
+      $load disconnect
+      $load connect $out
+    }
+    puts "fanout: $entry, [llength $others] of its [llength $loads] loads moved to a copy of its driver"
+    incr copies
+  }
+  if {$removed_diodes + $copies > 0} {
+    global_connect
+  }
+  puts "fanout: $removed_diodes repair diodes removed, $copies drivers copied, $left drivers left"
+}
+
+if {$mode == "scan"} {
+  set round_hold [worst_slack_of min]
+  set round_fanout [fanout_violators]
+  puts [format "closure round: hold %.3f ns (target %.3f), %d pins over their fanout limit" \
+    $round_hold $closure_hold($mode) [llength $round_fanout]]
+  if {$round_hold < $closure_hold($mode) || [llength $round_fanout] > 0} {
+    record_signatures
+    remove_fillers
+    split_fanout
+    repair_timing -hold -hold_margin $hold_margin($mode) -setup_margin 0.1 -max_buffer_percent 5
+    settle
+    puts [format "closure round: worst hold after the repair %.3f ns on the extracted wires and the changes' estimates" \
+      [worst_slack_of min]]
+    puts "closure round: nets without wires: [drop_changed_wires]"
+    route_changes 5_eco_closure_round
+    report_design_area
+    save_design $eco_result($mode)
+    extract $eco_result($mode)
+    puts "after the closure round, extracted:"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  } else {
+    save_design $eco_result($mode)
+  }
 }
 
 # ------------------------------------------------------------------------------
