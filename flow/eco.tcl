@@ -21,7 +21,11 @@
 #                                                              levelling, and a
 #                                                              third round of
 #                                                              slew, setup and
-#                                                              hold
+#                                                              hold, and a
+#                                                              closure round of
+#                                                              spread, hold and
+#                                                              fanout on its
+#                                                              extracted result
 #   ECO_MODE=scan   5_2_eco_third.odb   -> 5_eco.odb           hold in scan
 #                                                              shift again, on
 #                                                              the routed wires,
@@ -2755,9 +2759,10 @@ if {$routes} {
   global_connect
 }
 
-# The scan session's first routed result is saved under a name of its own,
-# and its final result after the closure round below.
-set routed_result [expr {$mode == "scan" ? "5_2_eco_scan_routed.odb" : $eco_result($mode)}]
+# The third round's and the scan session's first routed results are saved
+# under names of their own, and their final results after the closure
+# round below.
+set routed_result [expr {$mode in {third scan} ? "5_2_eco_${mode}_routed.odb" : $eco_result($mode)}]
 report_design_area
 save_design $routed_result
 
@@ -2772,56 +2777,22 @@ if {$routes} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Setup in operation of the receive inputs' paths to the link registers,
-# for the scan session: shift times the same paths from the tester's delay
-# against the scan clock, 9.3 ns looser at slow (flow run 57's third round:
-# 9.320 ns on each of the 33 paths), so that its hold repair, which reads
-# setup only in the loaded mode, put three delay cells on the stem from
-# rx_velocity[1]'s pad, which also leads to a chain's first scan data pin,
-# and left 1.509 ns of setup in operation at -0.959 ns at sign-off. The
-# scan session bounds each path to the slack listed here.
-if {$mode == "third"} {
-  set handle [open [file dirname $::env(SDC_FILE)]/func.sdc]
-  set func_text [read $handle]
-  close $handle
-  if {![regexp {set rx_inputs \[get_ports \{([^\}]+)\}\]} $func_text -> rx_names]} {
-    error "third: the receive inputs were not found in func.sdc"
-  }
-  set link_registers [registers_below [[[$block findInst u_core/u_link_clock_mux/u_mux] findITerm X] getNet]]
-  set port_lines {}
-  foreach path [find_timing_paths -from [get_ports $rx_names] -path_delay max \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port] || [get_property $pin name] != "D" ||
-        ![dict exists $link_registers [get_full_name [get_cells -of_objects $pin]]]} {
-      continue
-    }
-    lappend port_lines [format "%s %s %.4f" [get_full_name [get_property $path startpoint]] \
-      [get_full_name $pin] [get_property $path slack]]
-  }
-  if {[llength $port_lines] < [llength [get_ports $rx_names]]} {
-    error "third: [llength $port_lines] receive paths to link registers found for [llength [get_ports $rx_names]] receive inputs"
-  }
-  set handle [open $::env(RESULTS_DIR)/5_2_eco_third_port_setup.txt w]
-  puts $handle [join [lsort $port_lines] \n]
-  close $handle
-  puts "third: setup in operation of [llength $port_lines] receive paths to link registers written for the scan session"
-}
-
 # ------------------------------------------------------------------------------
-# Scan session: closure round
+# Closure round of the third round and the scan session
 # ------------------------------------------------------------------------------
 
-# The scan session's repairs reckon each net that they change from its
-# placement, and its routed wire can differ: in flow run 58 the hold
-# repair's delay cell for chain 1's first scan data pin stood halfway
-# between the fork and the register, met the repair's margin of 0.15 ns on
-# its placement estimate, and once routed and extracted read -0.111 ns at
-# the fast corner. Where the routed and extracted result misses the hold
-# target or has a driver over its fanout limit, the session therefore
-# repairs once more on the extracted wires, routes the changed nets and
-# extracts again; the closure check then judges that result. The round
-# runs once: a miss after it is a closure miss.
+# Both sessions reckon each net that they change from its placement, and
+# its routed wire can differ: in flow run 58 the scan session's delay cell
+# for chain 1's first scan data pin stood halfway between the fork and the
+# register, met the repair's margin of 0.15 ns on its placement estimate,
+# and once routed and extracted read -0.111 ns at the fast corner; the
+# third round's levelling stopped at 0.495 ns on its estimates and read
+# 0.595 ns routed. Where the routed and extracted result misses the hold
+# target, has a driver over its fanout limit, or (third round) misses the
+# core clock's spread, the session therefore changes its result once more
+# on the extracted wires, routes the changed nets and extracts again; the
+# closure check then judges that result. The round runs once: a miss after
+# it is a closure miss.
 #
 # Drivers over the fanout limit (the timer counts every input pin, antenna
 # diodes among them; flow run 59's were all of that kind):
@@ -2899,21 +2870,190 @@ proc split_fanout {} {
   puts "fanout: $removed_diodes repair diodes removed, $copies drivers copied, $left drivers left"
 }
 
-if {$mode == "scan"} {
+
+# The third round's late core sinks, on the extracted wires. Run 59's late
+# end was seven persistence power registers at 3.20 to 3.25 ns against an
+# earliest sink at 2.656 ns: six of them hang on four clock-reach buffers
+# from the first round, about 400 um from the tree buffer that drives them
+# (0.20 to 0.22 ns of routed wire, slews of 0.40 to 0.45 ns at their
+# inputs, on a net of 0.47 pF), and the seventh on a chain of two buffers
+# that each drive one buffer or register. Two steps act on the clock path
+# of each sink later than the earliest by more than level_spread, each
+# judged at slow on the extracted wires and the changes' estimates:
+# - a buffer on the path that drives one load, itself a buffer, is
+#   bypassed, where the sinks below it keep clear of the earliest sink;
+# - then, for each sink still late, the hop of the path with the longest
+#   wire delay (0.1 ns at least) has its late loads moved to a copy of its
+#   driver at their centre, on the driver's own input net where that has
+#   room under the fanout limit, so that the loads keep their depth in the
+#   tree and the long wire runs once, to the copy.
+proc clock_path_up {pin} {
+  set hops {}
+  set load $pin
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    lappend hops [list $driver $load]
+    set cell [get_cells -of_objects $driver]
+    if {![string match sg13g2_buf* [get_property $cell ref_name]]} {
+      break
+    }
+    set load [get_pins -of_objects $cell -filter "direction==input"]
+  }
+  return $hops
+}
+
+proc db_iterm_of {pin} {
+  return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin name]]
+}
+
+proc late_core_sinks {aim} {
+  set late {}
+  foreach pin [core_sinks] {
+    if {[get_property $pin arrival_max_rise] > $aim} {
+      lappend late $pin
+    }
+  }
+  return $late
+}
+
+proc level_late_paths {} {
+  global block max_fanout level_spread
+  set sinks [core_sinks]
+  lassign [spread_with_spares $sinks] lo hi
+  set aim [expr {$lo + $level_spread}]
+  puts [format "closure round: core clock %.3f to %.3f ns at slow, %d sinks later than %.3f ns" \
+    $lo $hi [llength [late_core_sinks $aim]] $aim]
+
+  # Single-load buffers on late paths
+  set bypassed [dict create]
+  foreach sink [late_core_sinks $aim] {
+    foreach hop [clock_path_up $sink] {
+      lassign $hop driver load
+      set cell [get_cells -of_objects $driver]
+      if {![string match sg13g2_buf* [get_property $cell ref_name]] ||
+          ![string match sg13g2_buf* [get_property [get_cells -of_objects $load] ref_name]]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $bypassed [$inst getName]]} {
+        break
+      }
+      set out [[$inst findITerm X] getNet]
+      set input_net [[$inst findITerm A] getNet]
+      if {[llength [loads_of $out]] != 1 || $input_net == "NULL"} {
+        continue
+      }
+      set step [expr {[get_property $load arrival_max_rise] -
+                      [get_property [get_pins -of_objects $cell -filter "direction==input"] arrival_max_rise]}]
+      set below [core_all [clock_pins_below [[db_iterm_of $load] getNet]]]
+      if {[llength $below] == 0} {
+        break
+      }
+      set early [tcl::mathfunc::min {*}[arrivals_of $below]]
+      if {$early - $step < $lo} {
+        puts [format "closure round: %s (%.3f ns) would take sinks below %.3f ns, kept" [$inst getName] $step $lo]
+        break
+      }
+      set next [db_iterm_of $load]
+      $next disconnect
+      $next connect $input_net
+      [$inst findITerm A] disconnect
+      [$inst findITerm X] disconnect
+      dict set bypassed [$inst getName] 1
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      estimate_wires [list $input_net]
+      puts [format "closure round: buffer %s with a single buffer load bypassed (%.3f ns)" [dict keys $bypassed] $step]
+      break
+    }
+  }
+
+  # Long wires on late paths
+  set longest [dict create]
+  foreach sink [late_core_sinks $aim] {
+    set best {}
+    set best_wire 0.1
+    foreach hop [clock_path_up $sink] {
+      lassign $hop driver load
+      set wire [expr {[get_property $load arrival_max_rise] - [get_property $driver arrival_max_rise]}]
+      if {$wire >= $best_wire} {
+        set best $hop
+        set best_wire $wire
+      }
+    }
+    if {$best != {}} {
+      lassign $best driver load
+      dict lappend longest [get_full_name $driver] [get_full_name $load]
+    }
+  }
+  set copies 0
+  dict for {driver_name load_names} $longest {
+    set driver [get_pins $driver_name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set net [[$inst findITerm [get_property $driver name]] getNet]
+    set input [$inst findITerm A]
+    set input_net [expr {$input == "NULL" ? "NULL" : [$input getNet]}]
+    set group {}
+    foreach name [lsort -unique $load_names] {
+      lappend group [db_iterm_of [get_pins $name]]
+    }
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]] || $input_net == "NULL" ||
+        [llength [loads_of $input_net]] + 1 > $max_fanout ||
+        [llength $group] >= [llength [loads_of $net]]} {
+      puts "closure round: the long wire from $driver_name to [llength $group] late loads, left"
+      continue
+    }
+    set name eco_third_closure_copy_$copies
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_buffer]
+    $copy setLocation {*}[group_centre $group]
+    $copy setPlacementStatus PLACED
+    set out [odb::dbNet_create $block $name]
+    $out setSigType [$net getSigType]
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $out
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    estimate_wires [list $input_net $net $out]
+    puts "closure round: [llength $group] late loads of $driver_name moved to a copy of its driver at their centre"
+    incr copies
+  }
+  global_connect
+  lassign [spread_with_spares [core_sinks]] lo hi
+  puts [format "closure round: core clock %.3f to %.3f ns at slow on the estimates, spread %.3f ns" $lo $hi [expr {$hi - $lo}]]
+}
+
+if {$mode in {third scan}} {
   set round_hold [worst_slack_of min]
   set round_fanout [fanout_violators]
-  puts [format "closure round: hold %.3f ns (target %.3f), %d pins over their fanout limit" \
-    $round_hold $closure_hold($mode) [llength $round_fanout]]
-  if {$round_hold < $closure_hold($mode) || [llength $round_fanout] > 0} {
+  set round_spread 0.0
+  if {$mode == "third"} {
+    lassign [spread_with_spares [core_sinks]] lo hi
+    set round_spread [expr {$hi - $lo}]
+  }
+  puts [format "closure round: hold %.3f ns (target %.3f), %d pins over their fanout limit, spread %.3f ns" \
+    $round_hold $closure_hold($mode) [llength $round_fanout] $round_spread]
+  if {$round_hold < $closure_hold($mode) || [llength $round_fanout] > 0 || $round_spread > $closure_spread} {
     record_signatures
     remove_fillers
     split_fanout
-    repair_timing -hold -hold_margin $hold_margin($mode) -setup_margin 0.1 -max_buffer_percent 5
+    if {$round_spread > $closure_spread} {
+      level_late_paths
+    }
+    if {$mode == "scan"} {
+      repair_timing -hold -hold_margin $hold_margin($mode) -setup_margin 0.1 -max_buffer_percent 5
+    } else {
+      repair_timing -hold -hold_margin $hold_margin($mode) -max_buffer_percent 5
+    }
     settle
     puts [format "closure round: worst hold after the repair %.3f ns on the extracted wires and the changes' estimates" \
       [worst_slack_of min]]
     puts "closure round: nets without wires: [drop_changed_wires]"
-    route_changes 5_eco_closure_round
+    route_changes [file rootname $eco_result($mode)]_closure_round
     report_design_area
     save_design $eco_result($mode)
     extract $eco_result($mode)
@@ -2925,6 +3065,42 @@ if {$mode == "scan"} {
   } else {
     save_design $eco_result($mode)
   }
+}
+
+# Setup in operation of the receive inputs' paths to the link registers,
+# for the scan session: shift times the same paths from the tester's delay
+# against the scan clock, 9.3 ns looser at slow (flow run 57's third round:
+# 9.320 ns on each of the 33 paths), so that its hold repair, which reads
+# setup only in the loaded mode, put three delay cells on the stem from
+# rx_velocity[1]'s pad, which also leads to a chain's first scan data pin,
+# and left 1.509 ns of setup in operation at -0.959 ns at sign-off. The
+# scan session bounds each path to the slack listed here.
+if {$mode == "third"} {
+  set handle [open [file dirname $::env(SDC_FILE)]/func.sdc]
+  set func_text [read $handle]
+  close $handle
+  if {![regexp {set rx_inputs \[get_ports \{([^\}]+)\}\]} $func_text -> rx_names]} {
+    error "third: the receive inputs were not found in func.sdc"
+  }
+  set link_registers [registers_below [[[$block findInst u_core/u_link_clock_mux/u_mux] findITerm X] getNet]]
+  set port_lines {}
+  foreach path [find_timing_paths -from [get_ports $rx_names] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [get_property $pin name] != "D" ||
+        ![dict exists $link_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    lappend port_lines [format "%s %s %.4f" [get_full_name [get_property $path startpoint]] \
+      [get_full_name $pin] [get_property $path slack]]
+  }
+  if {[llength $port_lines] < [llength [get_ports $rx_names]]} {
+    error "third: [llength $port_lines] receive paths to link registers found for [llength [get_ports $rx_names]] receive inputs"
+  }
+  set handle [open $::env(RESULTS_DIR)/5_2_eco_third_port_setup.txt w]
+  puts $handle [join [lsort $port_lines] \n]
+  close $handle
+  puts "third: setup in operation of [llength $port_lines] receive paths to link registers written for the scan session"
 }
 
 # ------------------------------------------------------------------------------
