@@ -2794,6 +2794,12 @@ if {$routes} {
 # closure check then judges that result. The round runs once: a miss after
 # it is a closure miss.
 #
+# Each changed net takes its placement estimate at once (estimate_wires),
+# for the steps' own readings. The repair that follows starts from a new
+# extraction instead: on run 59's third-round result, the hold repair
+# stopped with EST-0104 (inconsistent parasitics state) after diodes had
+# been disconnected from an extracted net, with or without the estimate.
+#
 # Drivers over the fanout limit (the timer counts every input pin, antenna
 # diodes among them; flow run 59's were all of that kind):
 # - a net's diodes from the antenna repairs (ANTENNA_<n>) go, and with them
@@ -2824,10 +2830,12 @@ proc split_fanout {} {
     foreach load [loads_of $net] {
       set diode [$load getInst]
       if {[regexp {^ANTENNA_[0-9]+$} [$diode getName]]} {
+        $load disconnect
         odb::dbInst_destroy $diode
         incr removed_diodes
       }
     }
+    estimate_wires [list $net]
     set loads [loads_of $net]
     if {[llength $loads] <= $max_fanout} {
       puts "fanout: $entry, [llength $loads] loads once its repair diodes are gone"
@@ -2861,6 +2869,7 @@ proc split_fanout {} {
       $load disconnect
       $load connect $out
     }
+    estimate_wires [list $input_net $net $out]
     puts "fanout: $entry, [llength $others] of its [llength $loads] loads moved to a copy of its driver"
     incr copies
   }
@@ -3044,6 +3053,12 @@ if {$mode in {third scan}} {
     if {$round_spread > $closure_spread} {
       level_late_paths
     }
+    # The changed nets lose their wires, and the whole result is extracted
+    # again, as at the start of a session.
+    puts "closure round: nets without wires after its changes: [drop_changed_wires]"
+    save_design 5_2_eco_${mode}_closure_start.odb
+    estimate_parasitics -placement
+    extract 5_2_eco_${mode}_closure_start.odb
     if {$mode == "scan"} {
       repair_timing -hold -hold_margin $hold_margin($mode) -setup_margin 0.1 -max_buffer_percent 5
     } else {
