@@ -2873,6 +2873,16 @@ proc split_fanout {} {
     puts "fanout: $entry, [llength $others] of its [llength $loads] loads moved to a copy of its driver"
     incr copies
   }
+  # The removed diodes leave gaps in the diodes' numbers, and the antenna
+  # repair takes the first free number once in a session and counts on:
+  # in a trial of the third round's closure round in a session of its own,
+  # where no antenna repair had run before it, it took a gap and stopped
+  # with signal 11 in diode placement (see renumber_diodes), as a session
+  # whose first route places no diode would. The numbers close up again
+  # here.
+  if {$removed_diodes > 0} {
+    renumber_diodes
+  }
   if {$removed_diodes + $copies > 0} {
     global_connect
   }
