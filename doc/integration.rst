@@ -276,9 +276,9 @@ run (the gapless frames at link rate with persistence on), which the run
 marks with ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` (436.2 to
 556.2 us).
 
-At that window, on the layout of flow run 58 (the current RTL, a database
-that missed the ECO's closure targets and is not a release), the power
-check gives 166.2 mW at the typical corner: clock network 28.9 mW,
+At that window, on the layout of flow run 59 (``make signoff`` of the
+current RTL at 36ee669; not signed off, its open items are in the
+project's status), the power check gives 166.2 mW at the typical corner: clock network 28.9 mW,
 sequential cells 19.5 mW, combinational cells 16.7 mW, SRAM macros
 24.0 mW and pad cells 77.1 mW. The core cells and macros thus take
 89.1 mW, about 74 mA from VDD. The static

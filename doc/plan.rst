@@ -620,12 +620,12 @@ core supply. The static drop must stay within 2% of 1.2 V at 1.25 times that
 power, so within 1.6% (19.2 mV) at the workload's power. Sign-off takes the
 activity for the power and static IR checks from the peak window of the
 sustained-workload run (the gapless frames at link rate with persistence
-on), not from the whole run. At that window flow run 58's layout of the
+on), not from the whole run. At that window flow run 59's layout of the
 current RTL drew 166.2 mW at the typical corner, above that estimate, with
 77.1 mW in the pad cells and 89.1 mW (about 74 mA) in the core cells and
 macros, with a static drop of 0.58% on VDD and 1.03% on VSS
-(Dibber-CFP integration notes, section 2.4); that database missed the
-ECO's closure targets and is not a release.
+(Dibber-CFP integration notes, section 2.4); that layout is not signed
+off.
 
 9.4 Core clock tree
 -------------------

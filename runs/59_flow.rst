@@ -12,12 +12,21 @@ the same clone and build folder:
 
 - ``make route`` at e665b67 (synthesis 16:02 UTC, routing stage ended
   18:08);
-- ``git checkout 1059cef`` and ``make finish``, to be followed by ``make
-  signoff`` (ECO from 18:08).
+- ``git checkout 1059cef`` and ``make finish`` (ECO from 18:08); the
+  finish stage was stopped with the host's session while it wrote the
+  GDS, and left ``final.odb`` and its other early results behind;
+- ``git checkout 2d7839c``, the finish stage's early results removed by
+  hand, and ``make finish`` again (02:24 to 03:17 UTC on the next day);
+- ``git checkout 36ee669`` and ``make signoff`` (03:17 to 05:31 UTC).
 
 1059cef changes no input of a stage before the ECO: after the checkout,
 ``make`` reported changed inputs for the ECO's stage (``5_2_eco``) and the
-finish stage (``6_finish``) only, and reran nothing before them.
+finish stage (``6_finish``) only, and reran nothing before them. 2d7839c
+and 36ee669 change no stage input after 1059cef (the stamps did not
+change), so that every stage result is that of a ``make signoff`` at
+36ee669 from an empty folder, made in four invocations. A stage that is
+stopped part way leaves results that ``make`` takes as finished (the
+finish stage writes ``final.odb`` before the GDS); that weakness stands.
 
 2 What 46a6807 and 1059cef change
 =================================
@@ -72,15 +81,80 @@ in its third iteration at 60% from 19:14 to at least 20:00.
 
 The first functional round's detailed route ended at 20:20 with no
 violation, and the round saved its result at 20:51 (2 h 41 min for the
-round, against 75 minutes in run 46). The second round started then. At
-this record's commit the run had not reached the third round: the third
-round's and the scan session's closure reports, the finish stage, the
-sign-off and the own checks of this run are not recorded here, and
-``runs/signoff.csv`` still holds release 1.5's figures (flow run 36).
-From run 58, whose scripts and second-round start are the same, the third
-round is expected to record its spread miss (0.595 ns against 0.5 ns) and
-the scan session its hold miss in shift at fast (-0.111 ns); that is an
-expectation, not a result of this run.
+round, against 75 minutes in run 46). The second round ended at 22:34
+(1 h 43 min), the third at 00:12 (1 h 38 min) and the scan session at
+01:11 (59 min). The finish stage took 53 minutes and the sign-off command
+2 h 14 min, with the hand-off and the own checks after it.
+
+All stage results, with the host and the tools, are in
+``59_stage_hashes.txt`` (written by ``make stage_hashes`` in this run).
+Against run 47's record they are equal from the netlist through the
+second functional round (``5_2_eco_second.odb``, sha256 9cc4525e...);
+the third round differs from run 47's, whose scripts came before
+a056801, and equals run 58's (``5_2_eco_third.odb``, sha256
+dc31b4f1...), so that run 58's by-hand third round repeats here under
+``make``.
+
+Closure reports (``flow/checks/eco_closure.py`` with the pending list):
+
+.. code-block:: text
+
+   third  setup_ns                   0.1369  min   0.0300  met
+   third  hold_ns                    0.0877  min   0.0500  met
+   third  fanout_pins                3.0000  max   0.0000  OPEN  macro_clock_0_buffer/X 10/8,
+                                                              macro_clock_1_buffer/X 9/8,
+                                                              g_macro[1].read_register[29] Q 9/8
+   third  clock_pin_slew_ns          0.2049  max   0.2200  met
+   third  core_clock_spread_ns       0.5947  max   0.5000  OPEN  slow, 2.656 to 3.251 ns
+   scan   hold_repair_ns             0.1502  min   0.1450  met
+   scan   setup_ns                   0.2032  min   0.0000  met
+   scan   hold_ns                   -0.1105  min   0.0500  OPEN
+   scan   fanout_pins                3.0000  max   0.0000  OPEN  (the same three drivers)
+   (router violations 0, antenna nets 0, electrical pins 0 in both)
+   OPEN eco_closure: 4 targets missed, each listed as pending
+
+Sign-off (``signoff run signoff/cfp_chip.toml -j 8 --record``, from the
+clone's folder, which has no lock beside it, so that the lock was not
+compared; ``signoff lock`` from the project's own checkout compares it):
+
+.. code-block:: text
+
+   SIGNOFF FAIL cfp_chip (not signed off): 25 passed; failed: rtl;
+     open: routing, slack; not applicable: lock, frozen, rebuilt, levels,
+     faults, record
+
+   slack      38 of 39: hold shift fast -0.1105 ns, rx_velocity[1] to
+              candidate_flush_length[9] SCD, 1 of 9908 endpoints (pending row);
+              setup func +0.140 / +1.352 / +1.639 ns, hold func +0.254 /
+              +0.156 / +0.088 ns, hold shift +0.254 / +0.056 ns (slow /
+              typical / fast)
+   clocks     13 of 13: clock-pin slew 146.13 ps at typical (150 allowed),
+              port skew in shift 0.557 ns at slow (0.6 allowed)
+   power      166.2 mW at typical in the peak window (436,245 to 556,245 ns):
+              clock 28.9, sequential 19.5, combinational 16.7, macros 24.0,
+              pads 77.1 mW
+   ir         VDD 0.580% (6.96 mV), VSS 1.025% (12.3 mV), at most 1.6%
+   routing    5 of 6: top_layer, the 'tool:' row
+   rtl        5 of 6: registers, 668 of 4276 registers' next states differ
+              (the output FIFO's read side and the transmit link), with 35
+              RTL registers without a partner
+   drc, lvs, antenna, equiv, structure, crossings, gatesim (22 of 22),
+   bench (16 of 16), mutants, coverage, electrical, grid, macros: pass
+
+The same ``rtl`` check, run alone on the same files afterwards
+(``signoff run ... --only rtl``, its own output folder), passed: 4003 of
+4318 registers' next states proved equal, 0 differences in 64 random
+runs of 20,000 cycles. The RTL has not changed since 47d668f, before the
+netlist's synthesis; in the full run the check read 42 registers fewer on
+the RTL side. That failure is listed as a 'tool:' row (pending list).
+
+Own checks: hand-off read-back 19 views PASS; floorplan and scan targets
+PASS; clock tree PASS (slow 3.249 / 0.589 ns, typical 2.148 / 0.452 ns,
+fast 1.517 / 0.347 ns insertion / skew, limits 3.5 / 0.6 ns); decap 80.5%
+PASS; spares, tm2_spacing, signal_layers, min_area, scan_shift,
+bist_netlist, scan enables PASS; eco_closure OPEN on its four listed
+misses; four-state reset PASS. ``make signoff`` ended with status 2, from
+the sign-off command's FAIL.
 
 4 Trial of the closure section
 ==============================
@@ -100,10 +174,10 @@ parasitics and say nothing about the third round.
 5 Open
 ======
 
-- The run's ECO from the second round on, its finish stage, ``make
-  signoff`` and its own checks: not reached at this record's commit.
 - The third round's spread miss and the scan session's hold miss in
-  shift, as run 58 recorded them; the next steps named in
-  ``58_layout.rst`` (section 5) are not done.
-- The first functional round took 2 h 41 min here; at that rate ``make
-  signoff`` from an empty folder takes about 8 hours on 8 threads.
+  shift, and the three drivers over their fanout limit, listed in the
+  pending list with these figures; ``60_closure.rst`` tries closure
+  rounds on this run's databases.
+- The ``rtl`` check's failure in the full run, listed as a 'tool:' row.
+- ``make signoff`` from an empty folder took about 9 h 20 min of run time
+  here on 8 threads, more than a host session.

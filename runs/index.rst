@@ -62,7 +62,8 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 56    ``48_layout.rst``            ECO third       +0.129 ns   n/a        +0.045 ns  n/a       0      2.64 mm2
 57    ``48_layout.rst``            sign-off        -0.959 ns   n/a        +0.078 ns  n/a       0      2.65 mm2
 58    ``58_layout.rst``            sign-off        +0.140 ns   n/a        +0.088 ns  n/a       0      2.65 mm2
-59    ``59_flow.rst``              ECO func        -0.29 ns    -0.74 ns   -0.10 ns   n/a       0      2.62 mm2
+59    ``59_flow.rst``              sign-off        +0.140 ns   n/a        +0.088 ns  n/a       0      2.65 mm2
+60    ``60_closure.rst``           ECO third       +0.064 ns   n/a        +0.095 ns  n/a       0      2.65 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -151,9 +152,13 @@ target, the scan session and sign-off by hand from the same second-round
 result (``58_layout.rst``); its figures are its sign-off's, whose verdict
 was SIGNOFF FAIL on slack alone: hold in shift at fast, -0.111 ns, one
 endpoint (the table's hold is operation's).
-Run 59 is ``make signoff`` from an empty build folder at 1059cef (stages
-through routing at e665b67), with results equal to run 47's through the
-ECO's first scan session; the row gives the first functional round, the
-last session finished at its record's commit: its extracted figures
-(both corners loaded), its router's count and its design area
-(``59_flow.rst``).
+Run 59 is ``make signoff`` from an empty build folder, in four
+invocations whose commits (e665b67 to 36ee669) change no stage input
+after the ECO's, with results equal to run 47's through the second
+functional round and to run 58's through the scan session; its figures
+are its sign-off's, whose verdict was SIGNOFF FAIL on rtl (listed as a
+'tool:' row since), with slack open on the same shift hold endpoint as
+run 58 (``59_flow.rst``).
+Run 60 ran the third round's closure round by hand on run 59's
+third-round result; its figures are the round's closure report (both
+corners loaded), with a spread of 0.547 ns (``60_closure.rst``).
