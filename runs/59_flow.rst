@@ -13,7 +13,7 @@ the same clone and build folder:
 - ``make route`` at e665b67 (synthesis 16:02 UTC, routing stage ended
   18:08);
 - ``git checkout 1059cef`` and ``make finish`` (ECO from 18:08); the
-  finish stage was stopped with the host's session while it wrote the
+  finish stage was stopped by the host while it wrote the
   GDS, and left ``final.odb`` and its other early results behind;
 - ``git checkout 2d7839c``, the finish stage's early results removed by
   hand, and ``make finish`` again (02:24 to 03:17 UTC on the next day);
@@ -180,4 +180,4 @@ parasitics and say nothing about the third round.
   rounds on this run's databases.
 - The ``rtl`` check's failure in the full run, listed as a 'tool:' row.
 - ``make signoff`` from an empty folder took about 9 h 20 min of run time
-  here on 8 threads, more than a host session.
+  here on 8 threads, longer than the host grants one run.

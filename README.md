@@ -250,8 +250,8 @@ workload; release 1.5's whole-run figures stand in the first table.
   second functional rounds took 2 h 41 min and 1 h 43 min, the third
   round 1 h 38 min and the scan session 59 minutes; with routing (about
   2 h), the finish stage (53 minutes) and the sign-off (2 h 14 min),
-  `make signoff` from an empty folder took about 9 h 20 min, longer than a
-  host session. The closure rounds add a route each.
+  `make signoff` from an empty folder took about 9 h 20 min, longer than
+  the host grants one run. The closure rounds add a route each.
 - **A stopped stage leaves results behind.** The finish stage writes
   `final.odb` before the GDS, so that a stopped run leaves a result that
   `make` takes as finished; it is removed by hand.
