@@ -91,9 +91,26 @@ to 0.398 ns: ``clkbuf_4_4_0`` bypassed (0.274 ns) and five late loads of
 
 So the round removed the fanout miss and took 0.048 ns off the spread,
 which still misses its target by 0.047 ns; the routed late end came
-0.147 ns after the round's estimate (3.201 against 3.054 ns). Which sinks
-stand at 3.201 ns was not read. Setup fell by 0.073 ns and stays above
-its target.
+0.147 ns after the round's estimate (3.201 against 3.054 ns). Setup fell
+by 0.073 ns and stays above its target.
+
+Read on the round's result (its extracted wires, at slow, in a session of
+its own), the late end is the same seven persistence power registers at
+3.188 to 3.201 ns. The path to ``persist_power[7]``:
+
+.. code-block:: text
+
+                                       run 59            run 60
+   clkbuf_0 (s15_clk) X                11.998 ns          12.022 ns  its net now 0.465 pF (0.210)
+   clkbuf_2_1_0 X / the copy X         12.210 ns          12.461 ns  the copy: 400 um of input wire
+   eco_func_reach_8_0 X                12.606 ns          12.603 ns
+
+The copy took the 400 um wire onto its own input, so that the wire moved
+up one level instead of going: the copy's input wire and the heavier
+``clkbuf_0`` net cost what the shorter output wires saved. The bypassed
+buffer gave ``persist_power[8]`` 0.055 ns. These registers stand about
+400 um from the s15 tree's buffers, and no change of the tree's buffers
+alone removes that wire.
 
 4 Scan session
 ==============
@@ -106,9 +123,12 @@ at this record's commit.
 5 Open
 ======
 
-- The spread: 0.547 ns routed against 0.5 ns. The round's estimate of
-  the copy's input wire, 400 um from its driver, reads short once routed,
-  as the levelling's estimates do; the late sinks were not read.
+- The spread: 0.547 ns routed against 0.5 ns, set by the same seven
+  registers about 400 um from their tree. A copy at the loads moves the
+  wire, it does not remove it; the round's estimate read the copy's
+  input wire short. Left to try: a later early end (the two frame-store
+  and line-buffer macro clock pins at 2.654 and 2.685 ns, against the
+  macros' read paths), or registers placed nearer their tree.
 - The scan session's closure round, the finish stage and the sign-off of
   this result: not run.
 - A ``make signoff`` at 9b385a0 or later from an empty folder, which

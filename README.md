@@ -231,10 +231,11 @@ workload; release 1.5's whole-run figures stand in the first table.
   The current commit's closure round (repair once more on the extracted
   result, route, extract) removed the fanout misses and took the spread
   to 0.547 ns in its trial on run 59's third-round result (run 60,
-  `runs/60_closure.rst`); the copy of a tree buffer that it places 400 um
-  from its driver reads short on its estimate once routed, as the
-  levelling's changes do. The scan session's round has not been tried to
-  its end, and no `make signoff` of the current commit has run.
+  `runs/60_closure.rst`). The late end is still seven persistence
+  registers about 400 um from their clock tree's buffers: the round's
+  copy of a tree buffer at those registers moved the long wire onto its
+  own input instead of removing it. The scan session's round has not been
+  tried to its end, and no `make signoff` of the current commit has run.
 - **First two functional rounds read bare pin loads.** The estimate of
   nets without wires after each extraction serves the third round and the
   scan session only, so that the first two rounds' results stay those of
