@@ -224,6 +224,96 @@ if {$unconnected > 0} {
 # up to 310 um from the registers it clocks, and its gated tree then ended
 # up to 0.7 ns after the others (flow run 19). Each gate moves to the free
 # point nearest its registers' centre.
+# A gate whose registers lie far apart drives a gated tree as wide as they
+# are, and the registers at its far end come late: in flow run 59 seven
+# persistence power registers on the s15 gate, about 400 um from their
+# tree's buffers, set the core clock's late end after every ECO round, and
+# at the tree stage the late end was the s12 gate's registers (whose
+# registers lie up to 1,130 um from their centre). Such a gate's registers
+# are split in halves along the wider side of their spread, again and
+# again, until each group lies within gate_reach of its centre or a half
+# would hold fewer than gate_min_group registers, and each group after the
+# first gets a copy of the gate, with the same inputs; the copy belongs to
+# the same enable and stands at its group's centre below.
+set gate_reach     [um 300]
+set gate_min_group 4
+
+proc gate_groups {points} {
+  global gate_reach gate_min_group
+  set count [llength $points]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 1]}]
+    set sum_y [expr {$sum_y + [lindex $point 2]}]
+  }
+  set cx [expr {$sum_x / $count}]
+  set cy [expr {$sum_y / $count}]
+  set reach 0
+  foreach point $points {
+    set reach [expr {max($reach, abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy))}]
+  }
+  if {$reach <= $gate_reach || $count < 2 * $gate_min_group} {
+    return [list $points]
+  }
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {$count / 2}]
+  return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [gate_groups [lrange $sorted $half end]]]
+}
+
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated == "NULL"} {
+    continue
+  }
+  set points {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [list $iterm {*}[centre_of [[$iterm getInst] getBBox]]]
+    }
+  }
+  if {[llength $points] == 0} {
+    continue
+  }
+  set groups [gate_groups $points]
+  for {set g 1} {$g < [llength $groups]} {incr g} {
+    set name "[$inst getName]_copy_$g"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_copy_$g"]
+    [$copy findITerm GCLK] connect $net
+    foreach point [lindex $groups $g] {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[lrange [lindex $groups $g 0] 1 2]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  if {[llength $groups] > 1} {
+    puts [format "%s: %d registers in %d groups" [$inst getName] [llength $points] [llength $groups]]
+  }
+}
+puts "clock gate copies: $gate_copies"
+
 set moved_gates 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
