@@ -77,21 +77,27 @@ finish:      $(R)/final.odb
 # whether or not they meet their closure targets, so that the flow reaches
 # sign-off; backend_checks judges the reports (flow/checks/eco_closure.py),
 # where a miss fails unless signoff/pending lists it with its figure.
-$(eval $(call stamp,5_2_eco,flow/eco.tcl flow/antenna_local.tcl constraints/shift.sdc constraints/func_scan.sdc $(COMMON),$(STAMP_DIR)/5_route.sha))
+# Each session is a stage of its own, with its own stamp and result, so
+# that a run stopped in one session starts again there and keeps the
+# sessions before it.
+ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/antenna_local.tcl \
+              constraints/shift.sdc constraints/func_scan.sdc
 
-$(R)/5_eco.odb: $(STAMP_DIR)/5_2_eco.sha | $(R)/5_route.odb
-	ECO_MODE=shift $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
-	  -log $(LOG_DIR)/5_2_eco_shift.log flow/eco.tcl
-	ECO_MODE=func $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
-	  -log $(LOG_DIR)/5_3_eco_func.log flow/eco.tcl
-	ECO_MODE=second $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
-	  -log $(LOG_DIR)/5_4_eco_second.log flow/eco.tcl
-	ECO_MODE=third $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
-	  -log $(LOG_DIR)/5_5_eco_third.log flow/eco.tcl
-	ECO_MODE=scan $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
-	  -log $(LOG_DIR)/5_6_eco_scan.log flow/eco.tcl
+# stage name, session, stage before, its output, this stage's output
+define eco_session
+$(eval $(call stamp,$(1),$(ECO_INPUTS) $(COMMON),$(STAMP_DIR)/$(3).sha))
+$(5): $(STAMP_DIR)/$(1).sha | $(4)
+	ECO_MODE=$(2) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	  -log $(LOG_DIR)/$(1).log flow/eco.tcl
+endef
 
-$(eval $(call stage,6_finish,finish,5_2_eco,$(R)/5_eco.odb,$(R)/final.odb,flow/gds_finish.py))
+$(eval $(call eco_session,5_2_eco_shift,shift,5_route,$(R)/5_route.odb,$(R)/5_2_eco_shift.odb))
+$(eval $(call eco_session,5_3_eco_func,func,5_2_eco_shift,$(R)/5_2_eco_shift.odb,$(R)/5_2_eco_func.odb))
+$(eval $(call eco_session,5_4_eco_second,second,5_3_eco_func,$(R)/5_2_eco_func.odb,$(R)/5_2_eco_second.odb))
+$(eval $(call eco_session,5_5_eco_third,third,5_4_eco_second,$(R)/5_2_eco_second.odb,$(R)/5_2_eco_third.odb))
+$(eval $(call eco_session,5_6_eco_scan,scan,5_5_eco_third,$(R)/5_2_eco_third.odb,$(R)/5_eco.odb))
+
+$(eval $(call stage,6_finish,finish,5_6_eco_scan,$(R)/5_eco.odb,$(R)/final.odb,flow/gds_finish.py))
 
 eco: $(R)/5_eco.odb
 

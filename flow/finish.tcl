@@ -25,8 +25,10 @@ write_def     $results_dir/final.def
 # (127,580 in flow run 28). Saved after it, final.odb showed the router's
 # checker 7 Metal2 notches and 19,289 minimum-area pads that the DEF and the
 # GDS do not have. Sign-off and the own checks read the SPEF files for
-# parasitics.
-save_design final.odb
+# parasitics. It is saved under a working name and takes its own name only
+# once the GDS is written (end of this script), so that a stage stopped part
+# way leaves no final.odb for make to take as finished.
+save_design final_unfinished.odb
 # The netlist leaves out the cells that carry no logic.
 set physical_cells {}
 foreach lib [[ord::get_db] getLibs] {
@@ -125,3 +127,5 @@ exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/gds_finish.py \
   --input  $objects_dir/final_metal_fill.gds \
   --top    $design \
   --output $results_dir/final.gds >@ stdout 2>@ stderr
+
+file rename -force $results_dir/final_unfinished.odb $results_dir/final.odb
