@@ -64,6 +64,7 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 58    ``58_layout.rst``            sign-off        +0.140 ns   n/a        +0.088 ns  n/a       0      2.65 mm2
 59    ``59_flow.rst``              sign-off        +0.140 ns   n/a        +0.088 ns  n/a       0      2.65 mm2
 60    ``60_closure.rst``           ECO third       +0.064 ns   n/a        +0.095 ns  n/a       0      2.65 mm2
+61    ``61_tree_copies.rst``       clock tree      n/a         n/a        n/a        n/a       n/a    n/a
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -162,3 +163,7 @@ run 58 (``59_flow.rst``).
 Run 60 ran the third round's closure round by hand on run 59's
 third-round result; its figures are the round's closure report (both
 corners loaded), with a spread of 0.547 ns (``60_closure.rst``).
+Run 61 tried the clock gate copies of 8b74726 at the tree stage on run 59's
+placement; its figures are the tree stage's core clock arrivals on
+placement parasitics, a spread of 0.523 ns against 0.540 ns without the
+copies (``61_tree_copies.rst``).
