@@ -128,6 +128,9 @@ C1    Core clock insertion 5.26 ns and skew 3.01 ns   high      clock gates move
                                                                 delay buffer ahead of a late gate, lifts a late   (``runs/33_signoff.rst``)
                                                                 leaf one level and moves spare flops into the
                                                                 spread (be92111)
+                                                                ; a clock gate whose registers lie more than      run 61: tree-stage spread 0.540 to 0.523 ns
+                                                                300 um from their centre gets a copy for each     on placement parasitics
+                                                                group of them (8b74726)                           (``runs/61_tree_copies.rst``)
                                                                                                                   run 34: insertion 3.23 / 2.20 / 1.61 ns, skew
                                                                                                                   0.594 / 0.487 / 0.413 ns, pass at every corner
                                                                                                                   run 35: insertion 3.18 / 2.14 / 1.54 ns, skew

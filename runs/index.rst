@@ -65,6 +65,7 @@ Run   Record                       Stage reached   WNS         TNS        Hold  
 59    ``59_flow.rst``              sign-off        +0.140 ns   n/a        +0.088 ns  n/a       0      2.65 mm2
 60    ``60_closure.rst``           ECO third       +0.064 ns   n/a        +0.095 ns  n/a       0      2.65 mm2
 61    ``61_tree_copies.rst``       clock tree      n/a         n/a        n/a        n/a       n/a    n/a
+62    ``62_flow.rst``              ECO func        -1.76 ns    -16.06 ns  -0.11 ns   579       0      2.62 mm2
 ====  ===========================  ==============  ==========  =========  =========  ========  =====  ============
 
 Runs 07 to 25 are listed in the order they ran. Run 19's figures are those
@@ -167,3 +168,7 @@ Run 61 tried the clock gate copies of 8b74726 at the tree stage on run 59's
 placement; its figures are the tree stage's core clock arrivals on
 placement parasitics, a spread of 0.523 ns against 0.540 ns without the
 copies (``61_tree_copies.rst``).
+Run 62 is ``make signoff`` from an empty build folder at 360693a, with the
+closure rounds, the gate copies and the ECO sessions as stages; its
+figures are its first functional round's extracted result, and it had
+reached the second round when its record was written (``62_flow.rst``).

@@ -22,11 +22,30 @@ database) coloured by unit.
 
 ## Status
 
-The design is **not signed off**. The layout of the current RTL is flow
-run 59's (`runs/59_flow.rst`): `make signoff` from an empty build folder,
-whose stage inputs are those of 36ee669, ending in SIGNOFF FAIL. Release
-1.5 (flow run 36, under Releases) is the last release; it is a layout of
-the RTL before the three changes below and keeps their defects.
+The design is **not signed off**, and no layout of the current commit has
+finished.
+
+- **Last finished layout:** flow run 59 (`runs/59_flow.rst`), `make
+  signoff` from an empty build folder at the stage inputs of 36ee669,
+  ending in SIGNOFF FAIL. It is a layout of the current RTL and
+  constraints, built with the flow as it stood at 36ee669.
+- **Last release:** 1.5 (flow run 36, stages at 359285a, manifest commit
+  cd84ac4, under Releases), a layout of the RTL before the three changes
+  below, which keeps their defects.
+- **Current flow:** it differs from run 59's in three places, none of
+  which has yet reached a finished layout. The ECO's third round and scan
+  session end with a closure round (46aef15 to 9b385a0): where the routed
+  and extracted result misses its hold target, has a driver over its
+  fanout limit or misses the core clock spread, the session repairs once
+  more on the extracted wires, routes and extracts again. The tree stage
+  gives a clock gate whose registers lie far apart a copy for each group
+  of them (8b74726). Each ECO session is a stage of its own, so that a
+  stopped run restarts in the session that was stopped, and the finish
+  stage names `final.odb` only once the GDS is written (360693a).
+  The first `make signoff` of this flow, flow run 62 (`runs/62_flow.rst`,
+  from an empty build folder in a clean checkout of 360693a), had reached
+  the ECO's second functional round when this README was written; its
+  netlist and placement equal run 59's, and it has no sign-off yet.
 
 Since release 1.5 the RTL and constraints have changed in three places.
 The first two have bench runs that fail on the earlier RTL and pass now,
@@ -51,9 +70,8 @@ Run 59's sign-off, with the figures in `runs/signoff.csv`:
   on the RTL side and found 668 next states different in the output
   FIFO's read side and the transmit link; run alone on the same files it
   proved 4003 of 4318 registers and found no difference in 64 random runs.
-  The RTL has not changed since the netlist's synthesis. It is listed as a
-  'tool:' row in `signoff/pending`, so that a run like this one now ends
-  open on it.
+  Its cause is not found (`runs/61_tree_copies.rst`, section 4); it is
+  listed in `signoff/pending` as a miss, without a 'tool:' mark.
 - **Open, listed: slack**, hold in scan shift at the fast corner,
   -0.1105 ns on one of 9,908 endpoints, from `rx_velocity[1]` to chain 1's
   first scan data pin.
@@ -64,25 +82,15 @@ Run 59's sign-off, with the figures in `runs/signoff.csv`:
   RTL and both netlists, coverage and mutants. The lock, compared from the
   project's checkout with `signoff lock`, passes.
 
-The own checks passed, but for the ECO's closure check, which is open on
-four misses, each listed in `signoff/pending` with its figure: the third
-round's core clock spread (0.595 ns against its target of 0.5 ns; the
-clock-tree check, whose limit is 0.6 ns, reads 0.589 ns and passes), the
-scan session's hold (the slack item above), and three drivers over the
-kit's fanout limit of 8 after both sessions, each counting antenna diodes
-as loads. `flow/checks/eco_closure.py` fails on a miss that the list does
-not name, and on a listed row under which nothing is missed.
-
-The ECO at the current commit adds a closure round to the third round and
-the scan session: where the routed and extracted result misses its hold
-target, has a driver over its fanout limit or misses the spread, the
-session repairs once more on the extracted wires, routes and extracts
-again (`flow/eco.tcl`). It has run only as a trial on run 59's
-third-round result (flow run 60, `runs/60_closure.rst`): no driver over
-its fanout limit, setup +0.064 ns, hold +0.095 ns, and a spread of
-0.547 ns, still over its target. No `make signoff` of the current commit
-has run; it takes about 9 to 10 hours on 8 threads, and the figures above
-are run 59's.
+Run 59's own checks passed, but for the ECO's closure check, which is
+open on four misses, each listed in `signoff/pending` with its figure:
+the third round's core clock spread (0.595 ns against its target of
+0.5 ns; the clock-tree check, whose limit is 0.6 ns, reads 0.589 ns and
+passes), the scan session's hold (the slack item above), and three
+drivers over the kit's fanout limit of 8 after both sessions, each
+counting antenna diodes as loads. `flow/checks/eco_closure.py` fails on a
+miss that the list does not name, and on a listed row under which nothing
+is missed.
 
 `make signoff` runs every stage from an empty build folder to GDS, then
 the sign-off command, the hand-off and the own checks. The third round
@@ -91,17 +99,15 @@ to a closure report (`5_2_eco_third_closure.txt`,
 `5_2_eco_scan_closure.txt` in the reports folder) and save their result
 whether they meet their targets or not, so that the flow always reaches
 sign-off. A check that cannot be read (no router report, no path to time,
-an unread report line) still stops its stage. A stage that is stopped part
-way can leave results that a later `make` takes as finished (the finish
-stage writes `final.odb` before the GDS): after a stop, remove the stopped
-stage's results.
+an unread report line) still stops its stage.
 
 One routing item stands as a 'tool:' row, with the project's own check in
 its place. The routing check counts the 71 bond-pad ports on TopMetal2 as
-signals above Metal5 (retried in runs 36, 37, 46, 58 and 59 with signoff
-1.6d, as before), and `flow/checks/signal_layers.py` finds no signal wire
-above Metal5. The limit (signals on Metal1 to Metal5, ports included)
-cannot hold for a padded die.
+signals above Metal5 (retried with signoff 1.6d in runs 36, 37, 46, 58,
+59 and 61; its help states that ports count), and
+`flow/checks/signal_layers.py` finds no signal wire above Metal5. The
+limit (signals on Metal1 to Metal5, ports included) cannot hold for a
+padded die.
 
 ## Releases
 
@@ -220,47 +226,41 @@ workload; release 1.5's whole-run figures stand in the first table.
 
 ## Open items and what limits them
 
-- **No signed-off layout of the current RTL.** Run 59 (stage inputs of
-  36ee669) fails sign-off on rtl in the full run only (a 'tool:' row), and
-  is open on one hold endpoint in scan shift at fast (-0.1105 ns), with
-  four ECO closure misses listed: the third round's spread (0.595 ns), the
-  scan session's hold, and three drivers over the fanout limit after both
-  sessions. The causes lie between the ECO's placement estimates and its
-  routed result, and in antenna diodes, which the timer counts as loads
-  and which each round's antenna passes added beside the same gates.
-  The current commit's closure round (repair once more on the extracted
-  result, route, extract) removed the fanout misses and took the spread
-  to 0.547 ns in its trial on run 59's third-round result (run 60,
-  `runs/60_closure.rst`). The late end is still seven persistence
-  registers about 400 um from their clock tree's buffers: the round's
-  copy of a tree buffer at those registers moved the long wire onto its
-  own input instead of removing it. The scan session's round has not been
-  tried to its end, and no `make signoff` of the current commit has run.
+- **No signed-off layout of the current RTL.** The last finished layout,
+  run 59, fails sign-off on rtl in the full run and is open on one hold
+  endpoint in scan shift at fast (-0.1105 ns), with four ECO closure
+  misses listed: the third round's spread (0.595 ns against 0.5 ns), the
+  scan session's hold, and three drivers over the fanout limit. The
+  closure round of the current flow removed the fanout misses and took
+  the spread to 0.547 ns in a trial on run 59's third-round result
+  (run 60, `runs/60_closure.rst`); its late end was seven persistence
+  registers about 400 um from their gate's tree. The gate copies of the
+  current flow give such registers a gate of their own; at the tree stage
+  they take the spread from 0.540 to 0.523 ns and the middle 90% of the
+  arrivals from 0.259 to 0.206 ns (run 61, `runs/61_tree_copies.rst`, on
+  placement parasitics). Whether the third round then meets 0.5 ns
+  routed, and whether the scan session's closure round meets its hold
+  target, is not yet known.
+- **rtl in a full run.** Run 59's full sign-off failed `rtl` on the output
+  FIFO's read side and the transmit link, where the check alone passed;
+  full runs on run 61's placed and tree-stage databases passed it. The
+  cause is not found, and the row in `signoff/pending` says what was ruled
+  out.
 - **First two functional rounds read bare pin loads.** The estimate of
   nets without wires after each extraction serves the third round and the
-  scan session only, so that the first two rounds' results stay those of
-  runs 46 and 47; those rounds still repair on changed nets that read as
-  bare pin loads until their own routes.
+  scan session only; the first two rounds still repair on changed nets
+  that read as bare pin loads until their own routes.
 - **No rebuildable release.** Release 1.5's layout came from a global
   placement that no run repeats, and it carries the defects mended since.
-  Run 59 repeats run 47 byte for byte through the ECO's second round and
-  run 58 through the scan session, and its views (`make handoff`,
-  manifest commit 36ee669) are the base for a metal revision of the
-  current RTL once it is signed off; it is not a release.
-- **ECO run time.** In run 59 on 8 pinned cores the ECO's first and
-  second functional rounds took 2 h 41 min and 1 h 43 min, the third
-  round 1 h 38 min and the scan session 59 minutes; with routing (about
-  2 h), the finish stage (53 minutes) and the sign-off (2 h 14 min),
-  `make signoff` from an empty folder took about 9 h 20 min, longer than
-  the host grants one run. The closure rounds add a route each.
-- **A stopped stage leaves results behind.** The finish stage writes
-  `final.odb` before the GDS, so that a stopped run leaves a result that
-  `make` takes as finished; it is removed by hand.
-- **Closure from release 1.5's rebuilt start.** On run 40's second-round
-  database the levelling with the gate step reached 0.484 ns before
-  routing (0.940 ns without it) and 0.845 ns once routed, with hold
-  -0.062 ns (trial lv1, `runs/46_layout.rst`): better than run 40's
-  2.807 ns, not within the target.
+  Run 59's views (`make handoff`, manifest commit 36ee669) are a layout of
+  the current RTL, not a release.
+- **Run time.** On 8 pinned threads run 59 took about 2 h to route, 2 h
+  41 min and 1 h 43 min for the first two functional rounds, 1 h 38 min
+  for the third, 59 minutes for the scan session, 53 minutes to finish
+  and 2 h 14 min to sign off: more than one run of the host (about
+  eight hours). The closure rounds add a route each. Each ECO session is
+  its own stage, so that a stopped `make signoff` goes on from the
+  session that was stopped, as long as its build folder is kept.
 - **Core side of the soft reset.** The input FIFO's read side and the
   output FIFO's write side take the link domain's soft reset
   asynchronously to `core_clk`, up to 3 core cycles before the core
@@ -332,7 +332,7 @@ input.
 | `model/` | bit-accurate reference model, case generator and its tests |
 | `tests/cases/` | generated stimulus and expected streams (generated by `model/gen_cases.py`), and the bad and good cases of the signal-layer and minimum-area checks, of the hand-off read-back, of the ECO closure check and of the stage comparison |
 | `constraints/` | SDC of the modes `func` and `shift`, and the flow's merged set |
-| `flow/` | ORFS synthesis settings and the project's own Tcl stages, own checks; `flow/trials/` holds trial scripts outside the build and CI (`third_closure_trial.tcl`, run at 9b385a0 in flow run 60) |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages, own checks; `flow/trials/` holds trial scripts outside the build and CI (`third_closure_trial.tcl`, run at 9b385a0 in flow run 60; `tree_spread.tcl`, run at 8b74726 in flow run 61) |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | plan, interface, microarchitecture, constraints, verification, review, integration |
 | `runs/` | run table, run records, layout and IR pictures, report excerpts, `signoff.csv` |
@@ -352,7 +352,7 @@ make place            # floorplan, pads, macros, grid, placement
 make ci               # the flow through global placement, with its checks
 make signoff          # every stage to GDS (routing, ECO, finish), then the
 sign-off command and own checks
-make eco              # the ECO stage alone, on the routed database
+make eco              # the ECO's five sessions, each a stage, on the routed database
 make handoff          # hand-off views from the final database into build/handoff, read back
 make stage_hashes     # each stage result's checksum, host and tools into build/stage_hashes.txt;
                       # REFERENCE=runs/43_stage_hashes.txt compares with a run record
