@@ -26,7 +26,7 @@ after it (c6b116b, fc30ccf and the records) change no stage input.
    routing           08:37         5_route.odb    74e0f1f7...
    ECO, shift        08:39         5_2_eco_shift.odb  91c8ab2b...
    ECO, first round  10:11         5_2_eco_func.odb   c2f8e55f...
-   ECO, second round started 10:11; in its detailed route at 11:05
+   ECO, second round started 10:11; in its detailed route at 11:00
 
 The netlist and the placement equal run 59's; the tree stage's result
 equals the one that run 61's trial of the stage made on one thread.
