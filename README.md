@@ -258,7 +258,8 @@ workload; release 1.5's whole-run figures stand in the first table.
   41 min and 1 h 43 min for the first two functional rounds, 1 h 38 min
   for the third, 59 minutes for the scan session, 53 minutes to finish
   and 2 h 14 min to sign off: more than one run of the host (about
-  eight hours). The closure rounds add a route each. Each ECO session is
+  eight hours). Run 62 routed in 1 h 31 min and ran the first functional
+  round in 1 h 32 min. The closure rounds add a route each. Each ECO session is
   its own stage, so that a stopped `make signoff` goes on from the
   session that was stopped, as long as its build folder is kept.
 - **Core side of the soft reset.** The input FIFO's read side and the
