@@ -69,6 +69,12 @@ the integration notes state (section 2.5).
 4 Not reached
 =============
 
+The second round's detailed route left 1,906 violations after its first
+pass and was in its next iteration from about 10:50, at 90% with 554
+violations after 9 minutes and still there, on about four busy threads,
+at 11:45: the same slow end of an iteration that run 59's first round
+showed (``59_flow.rst``, section 3).
+
 At this record's commit the run was in the second functional round. The
 third round with its closure round, the scan session, the finish stage,
 the sign-off and the own checks had not run, so that this record has no
